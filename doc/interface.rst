@@ -1,0 +1,174 @@
+=========
+Interface
+=========
+
+This page gives what is seen at the ports and registers of ``kowari_dfe``,
+fully enough to verify the block from. The arithmetic and the schedule are in
+the specification.
+
+Ports
+=====
+
+================== ===== ===== ========== ====================================
+port               dir   width clock      function
+================== ===== ===== ========== ====================================
+clk_core           in    1                core clock, 137.5 MHz
+clk_smp            in    1                sample clock, 40 MHz
+rst_core_n         in    1     async      core reset, active low
+rst_smp_n          in    1     async      sample-domain reset, active low
+smp_valid          in    1     clk_smp    a sample pair is on smp_data
+smp_data           in    32    clk_smp    {Q1, I1, Q0, I0}, 8 bits each; 0 is
+                                          the earlier sample
+ref_valid          in    1     clk_core   a reference symbol is on ref_sym
+ref_sym            in    3     clk_core   reference symbol code
+ref_ready          out   1     clk_core   the block takes a reference
+hdr_valid          in    1     clk_core   a burst header is on hdr_remote
+hdr_remote         in    5     clk_core   remote number of the burst
+hdr_ready          out   1     clk_core   the block takes a header
+out_valid          out   1     clk_core   one cycle per equalized symbol
+out_sym            out   20    clk_core   y: I in [9:0], Q in [19:10]
+out_dec            out   3     clk_core   decision d[n]
+reg_req            in    1     async      register request
+reg_we             in    1     async      1 for a write; held with reg_req
+reg_addr           in    6     async      register address; held with reg_req
+reg_wdata          in    16    async      write data; held with reg_req
+reg_ack            out   1     clk_core   register acknowledge
+reg_rdata          out   16    clk_core   read data, valid while reg_ack is 1
+scan_en            in    1                scan shift enable
+scan_mode          in    1                scan mode (reset bypass)
+scan_in            in    7                chain inputs
+scan_out           out   7                chain outputs
+================== ===== ===== ========== ====================================
+
+Streams
+=======
+
+Samples
+-------
+
+A pair is taken at each rising clk_smp edge with smp_valid high, with no
+back-pressure. Armed, it is written to the ring. Halted, it is dropped. A pair
+that arrives at a full ring is dropped and halts the block with
+``STATUS.OVERFLOW``. The front end must keep the average rate at or below one
+pair per symbol.
+
+References and headers
+----------------------
+
+Both use valid and ready on clk_core, and a transfer happens on a rising edge
+where both are high. ref_ready and hdr_ready come from registers. The source
+may raise valid at any time and must hold its data until the transfer.
+
+- hdr_ready is high when the block is armed, no burst is in flight and no
+  initialization is pending. The header starts a burst.
+- ref_ready is high during a burst while the block needs a reference: through
+  the prologue until r[-1] is taken, and then whenever the one-symbol holding
+  register is empty, until all L + 31 references of the burst are taken. It is
+  low between bursts, so a reference sent early waits.
+- The holding register is emptied in cycle 0 of each live slot, and ref_ready
+  rises in the next cycle.
+
+Outputs
+-------
+
+out_valid is high for one cycle for each symbol, with out_sym and out_dec.
+Successive outputs of one burst are at least 8 cycles apart, and exactly 8
+apart when no slot is empty. out_sym and out_dec hold their last values between
+pulses.
+
+Register port
+=============
+
+The port is an asynchronous four-phase handshake:
+
+1. The host sets reg_we, reg_addr and reg_wdata, then raises reg_req.
+2. The block synchronizes reg_req, performs the access, and raises reg_ack.
+   For a read, reg_rdata is valid while reg_ack is high.
+3. The host drops reg_req and may change the other inputs only once reg_ack is
+   high.
+4. The block drops reg_ack after it sees reg_req low.
+
+The host must hold reg_we, reg_addr and reg_wdata from before reg_req rises
+until reg_ack rises. Registers that are not listed read 0 and ignore writes.
+
+Registers
+=========
+
+===== =================== ====== ======== =====================================
+addr  name                access reset    fields
+===== =================== ====== ======== =====================================
+0x00  ID                  RO     0xDF09   0xDF00 plus the lane count
+0x01  CONTROL             RW     0x0000   [0] MOD: 0 QPSK, 1 8PSK
+0x02  ARM                 WO              writing 1 to [0] re-arms the block
+0x03  INIT                WO              [4:0] remote whose set is marked for
+                                          initialization
+0x04  STATUS              RO/W1C 0x0005   see below
+0x05  MU_FF               RW     0x0000   [7:0] feedforward step size
+0x06  MU_REPLICA          RW     0x0000   [7:0] replica step size
+0x07  MU_FEEDBACK         RW     0x0000   [7:0] feedback step size
+0x08  BURST_LENGTH        RW     0x0040   [11:0] L in symbols; 0 means 4096
+0x09  PREAMBLE_LENGTH     RW     0x0000   [7:0] preamble symbols
+0x0A  PREAMBLE_SEED       RW     0x0001   [14:0] preamble register seed
+0x0B  BURST_COUNT         RO     0x0000   [15:0] bursts completed, wrapping
+0x0C  EMPTY_SLOTS         RO/W1C 0x0000   [15:0] empty slots inside bursts,
+                                          saturating; any write clears it
+===== =================== ====== ======== =====================================
+
+STATUS fields:
+
+===== ============ ========= =================================================
+bit   name         kind      meaning
+===== ============ ========= =================================================
+0     HALTED       live      the block is halted
+1     OVERFLOW     sticky    a pair arrived at a full ring
+2     CORE_RESET   sticky    halted by a core reset or power-on
+3     SMP_RESET    sticky    halted by a sample-domain reset
+4     INIT_BUSY    live      a set is marked or being written
+5     BUSY         live      a burst is in flight (prologue to drain end)
+===== ============ ========= =================================================
+
+Writing 1 to a sticky bit clears it. The reset value shows HALTED and
+CORE_RESET.
+
+Outcomes where requests meet
+============================
+
+================================== ==========================================
+case                               outcome
+================================== ==========================================
+header during a burst              waits: hdr_ready is low until the drain
+                                   and its write-backs end
+same remote back to back           the second burst's first read sees every
+                                   write-back of the first
+register write during a burst      takes effect from the next header
+INIT during a burst                runs after that burst's drain; the next
+                                   header waits for it
+INIT of the remote in flight       the same: runs after the drain, so the
+                                   burst completes with its old set
+INIT while halted                  held until ARM, then runs before any header
+two INIT writes                    both sets are written, lowest remote first;
+                                   a repeated remote is written once
+ARM while armed                    no effect
+ARM and a halt cause together      the halt wins; the block stays halted
+ring overflow                      pair dropped, block halted, OVERFLOW set
+ring empty at a slot               the slot is empty; counted in EMPTY_SLOTS
+reference missing at a slot        the slot is empty; counted in EMPTY_SLOTS
+core reset alone                   all registers to reset values, block halted
+                                   with CORE_RESET, ring emptied, banks keep
+                                   their contents
+sample-domain reset alone          ring emptied, block halted with SMP_RESET,
+                                   registers kept
+================================== ==========================================
+
+After each reset ends:
+
+- A register request in the first core cycle is served, after the
+  synchronizer.
+- A header or a reference in the first core cycle waits, because the block is
+  halted.
+- A sample pair in the first clk_smp cycle is dropped, because the block is
+  halted.
+
+After a write to ``ARM`` is acknowledged, the ring accepts pairs from the
+fourth clk_smp edge on. The front end must start the next burst's samples
+later than that.

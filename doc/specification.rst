@@ -1,0 +1,354 @@
+=========================
+kowari-dfe specification
+=========================
+
+kowari-dfe is the interference canceller and decision-feedback equalizer of the
+hub's burst demodulator. The hub's own outbound carrier returns from the
+satellite underneath every inbound burst. The block subtracts a replica of that
+carrier, built from the outbound symbols that the aligner has delayed and
+Doppler-corrected, and equalizes the inbound burst with a feedforward and a
+feedback filter. All 72 taps adapt by LMS once per symbol, and each of 32
+remote terminals has its own coefficient set, chosen by the burst header.
+
+The block runs at 137.5 MHz and gives one symbol every 8 cycles (17.19
+Msym/s). It is built in IHP SG13G2 as one flat level, ``kowari_dfe``.
+
+Equalizer
+=========
+
+For symbol *n* of a burst the block forms
+
+.. code-block:: text
+
+   y[n] = sum(j=0..23) c[j] s[2n+12-j]
+        - sum(j=0..31) a[j] p(r[n-j])
+        - sum(j=1..16) b[j] p(dh[n-j])
+
+with 24 half-symbol-spaced feedforward taps *c* on the samples *s* (cursor at
+tap 12), 32 replica taps *a* on the reference symbols *r*, and 16 feedback taps
+*b* on past decisions. The slicer gives the decision d[n]. During the first
+``PREAMBLE_LENGTH`` symbols of a burst the known preamble symbol replaces the
+decision, so dh[n] is the preamble symbol there and d[n] afterwards. The error
+is e[n] = p(dh[n]) - y[n], and the taps adapt as
+
+.. code-block:: text
+
+   c[j] += mu_ff e conj(s)       a[j] -= mu_replica e conj(p(r))       b[j] -= mu_feedback e conj(p(dh))
+
+where each product uses the regressor that multiplied that tap. All replica and
+feedback terms carry the same sign, and their classes update with the negated
+scaled error.
+
+Symbol points
+-------------
+
+A 3-bit symbol code *k* stands for the point exp(j k pi/4) in both modulations.
+QPSK uses the odd codes 1, 3, 5 and 7. The modulation setting only changes the
+slicer, so reference symbols may use any code in either mode. The table gives
+p(k) at the output scale (unity 256).
+
+==== ========== ==========
+code I          Q
+==== ========== ==========
+0    256        0
+1    181        181
+2    0          256
+3    -181       181
+4    -256       0
+5    -181       -181
+6    0          -256
+7    181        -181
+==== ========== ==========
+
+Number formats
+--------------
+
+Every value is a two's complement integer. The formats below define the
+arithmetic bit for bit, and the reference model follows them exactly.
+
+================ ======= ============ =============================================
+value            bits    unity        notes
+================ ======= ============ =============================================
+sample s         8 + 8   64           I and Q of one half-symbol sample
+coefficient      16 + 16 16384        c, a and b alike, saturating
+lane sum         full    see below    exact, no rounding inside a lane
+partial sum S    23 + 23 1024         after alignment and the nine-input sum
+x + jq           23 + 23 1024         S minus the b1 term
+y (out_sym)      10 + 10 256          (x, q) >>> 2, saturated to [-512, 511]
+error e          11 + 11 256          p(dh) - y
+scaled error     19 + 19              e times an 8-bit unsigned step size
+================ ======= ============ =============================================
+
+``>>>`` is an arithmetic shift right (floor). Saturation clips to the format's
+range.
+
+Rotation
+--------
+
+The symbol lanes multiply by a PSK point as a rotation. rot(v, k) rotates the
+complex value v by k times 45 degrees:
+
+- For odd k, first h = ((vI - vQ) * 181) >>> 8 and g = ((vI + vQ) * 181) >>> 8
+  give v rotated by 45 degrees as h + jg, and the remaining (k - 1) / 2 quarter
+  turns are applied to that.
+- A quarter turn maps (I, Q) to (-Q, I).
+
+Rotations are exact apart from the 45-degree step. rot(v, -k) is rot(v, (8 - k)
+mod 8).
+
+Filter arithmetic
+-----------------
+
+- Feedforward product: c s = (cI sI - cQ sQ) + j(cI sQ + cQ sI), exact.
+- Replica and feedback products: rot(a, r) and rot(b, dh). An empty decision
+  entry (the decision line starts each burst empty) contributes zero.
+- Each lane sums its eight products exactly. A sample lane's sum is divided by
+  1024 (``>>> 10``) and a symbol lane's by 16 (``>>> 4``) as it enters the
+  combiner, which brings both to unity 1024.
+- S is the sum of the three sample lane terms less the six symbol lane terms.
+  Feedback lane 4 leaves out its tap 0, which is b1.
+- The b1 term is B = rot(b1, dh[n-1]) >>> 4, zero when dh[n-1] is empty, and
+  x + jq = S - B.
+
+Slicer
+------
+
+QPSK gives code 1, 3, 5 or 7 by quadrant: 1 for x >= 0 and q >= 0, 3 for x < 0
+and q >= 0, 5 for x < 0 and q < 0, 7 for x >= 0 and q < 0.
+
+8PSK uses four boundary tests, with 106/256 standing for tan 22.5 degrees:
+
+.. code-block:: text
+
+   t0 = 256 q - 106 x >= 0        t2 = -106 q - 256 x >= 0
+   t1 = 106 q - 256 x >= 0        t3 = -256 q - 106 x >= 0
+
+With n1 the number of tests that hold, the decision is n1 when t0 holds and
+(8 - n1) mod 8 otherwise.
+
+Adaptation
+----------
+
+- Scaled errors: eps_ff = e * MU_FF, eps_replica = -(e * MU_REPLICA) and
+  eps_feedback = -(e * MU_FEEDBACK), each 19 bits.
+- Feedforward update: (eps_ff * conj(s) + 2^12) >>> 13, where eps conj(s) =
+  (eI sI + eQ sQ) + j(eQ sI - eI sQ).
+- Replica and feedback update: (rot(eps, -k) + 2^6) >>> 7 for the tap's symbol
+  code k. An empty decision entry gives no update.
+- The new coefficient is the read value plus the update, each component
+  saturated to 16 bits.
+
+With these shifts a step-size register of 255 is an LMS step of about 0.031 in
+each class, for samples at unity 64.
+
+Preamble symbols
+----------------
+
+The preamble symbols come from a 15-bit shift register with the feedback
+polynomial x^15 + x^14 + 1. It is loaded from ``PREAMBLE_SEED`` at each header.
+Symbol *n* of the preamble is state[2:0] in 8PSK and {state[1:0], 1} in QPSK,
+and the register then advances three steps. One step shifts left, with
+state[14] XOR state[13] entering at bit 0.
+
+Bursts
+======
+
+Software sets the burst length L (``BURST_LENGTH``) and the preamble length. A
+header carries only the remote number. A burst then takes L + 12 sample pairs
+and L + 31 reference symbols and gives exactly L outputs.
+
+- Sample pair P[m] holds s[2m] and s[2m+1]. Burst symbol 0 has its cursor on
+  s[0], so the burst's pairs are P[-6] to P[L+5]: six before its first symbol
+  and six after its last.
+- The references are r[-31] to r[L-1]: the 31 that precede the first symbol,
+  which the aligner holds, and one per symbol.
+- A prologue loads P[-6] to P[5] and r[-31] to r[-1] at up to one each per cycle,
+  with no output and no update.
+- Slots follow, one per symbol, each taking one pair and one reference. Two
+  drain slots end every burst.
+
+The sample stream itself carries no framing. The ring simply holds pairs in
+arrival order, and each burst takes the next L + 12 of them. Nothing of one
+burst reaches another burst's outputs: the delay lines are reloaded by the
+prologue and the decision line starts empty.
+
+The configuration registers (modulation, step sizes, lengths and seed) are
+copied when a header is accepted, so a register write during a burst takes
+effect from the next header.
+
+Schedule
+========
+
+The lanes run a fixed cadence of 8-cycle slots from a burst's first slot to the
+end of its drain. A slot is live when, in its cycle 0, the ring holds the next
+sample pair and the reference holding register is full; otherwise it is empty.
+A live slot takes the pair and the reference. An empty slot has no output and
+zero error, and it shifts no delay line. Decisions, the b1 term and the
+decision line advance on live slots only.
+
+Every slot, live or empty, reads taps 0 to 7 of the current remote in cycles 0
+to 7 from port B of each lane's bank. The update is delayed LMS with a delay of
+two slots. The read of tap k in slot m serves twice: its value multiplies the
+regressor of slot m, and the same value with the update of slot m-2 applied is
+written back through port A six cycles later. So the coefficients seen by slot
+m+1 are those of slot m plus the update of slot m-2. An empty slot m-2 (or none,
+in the first two slots of a burst) gives no update, and the write-back is then
+skipped.
+
+Note that the outputs therefore depend on where empty slots fall. A burst with
+no empty slot gives the same result however its inputs are timed.
+
+The next read of tap k comes eight cycles after the previous one, so every read
+sees every earlier write, and no cycle reads and writes one address. Counting
+from T = 8n, the first read of slot n:
+
+========== ===================================================================
+edge       event
+========== ===================================================================
+T+k        tap k read latched by the bank (k = 0..7)
+T+8        last read data captured next to the macro pins
+T+9        operand at the product
+T+11       product of tap 7 (two stages)
+T+12       lane sum complete
+T+13       lane sums registered at the combiner
+T+14       final partial sum S (nine-input sum, one stage)
+T+15       slicer step: S minus the b1 term, slice, d[n] and y[n] registered
+T+16       error e[n]
+T+17       scaled errors, one per class
+T+18       scaled error registered at each lane
+T+16..T+20 slot n+2 reads tap 0 at T+16, update product of tap 0 at T+20
+T+22+k     write-back of tap k, six cycles after its read in slot n+2
+========== ===================================================================
+
+A coefficient is written back 22 cycles after the read whose error it applies,
+against the bound of 24. The slack is one cycle on the order of a write and the
+next read, and two on the bound.
+
+The slicer step is one cycle, from the registered partial sum S through the b1
+term and the subtraction to the registered decision, because d[n] enters the b1
+term of symbol n+1. The b1 coefficient is read in cycle 0 of the slot and
+dh[n-1] is ready eight cycles before the step, so B and its share of each
+8PSK boundary test are computed ahead. The step then adds the partial sum and
+the precomputed shares as a carry-save sum with one carry chain per test.
+
+Throughput
+----------
+
+With no empty slots a burst gives one output every 8 cycles. The time between
+bursts is the prologue (at least 31 cycles) and the drain (two slots and the
+last write-backs, 30 cycles).
+
+Coefficient initialization
+==========================
+
+Banks hold random data at power-up. Writing a remote number to ``INIT`` marks
+that remote's set for initialization. A marked set is written through port A in
+8 cycles: feedforward tap 12 (sample lane 1, tap 4) to 16384 + j0 and every
+other tap to zero. Marked sets are written one after another, lowest remote
+first, whenever the block is armed and no burst is in flight. A header is not
+accepted while any set is marked, so an initialization requested during a burst
+runs after that burst's drain and before the next burst.
+
+Halted state
+============
+
+The block leaves reset halted, and stays halted until software writes ``ARM``.
+Halted, it accepts no header and no reference (``hdr_ready`` and ``ref_ready``
+low), drops incoming samples, empties the ring and writes no bank. An
+initialization written while halted waits for the re-arm.
+
+The block halts on:
+
+- a reset of either domain, each carried into the other (power-on included);
+- a ring overflow, when a pair arrives at a full ring (the pair is dropped).
+
+A halt ends any burst at once. No further output is given, and write-backs
+still pending are dropped, so the set of that remote holds part of its last
+updates. Each cause sets its own sticky bit in ``STATUS``. Software re-arms once
+the front end and the aligner are flushed, and the first burst after the re-arm
+is exact.
+
+Memories
+========
+
+Ten ``RM_IHPSG13_2P_256x32_c2_bm_bist`` two-port SRAMs (702.83 um x 136.97 um,
+signal pins on the bottom edge, supply pins on Metal4), each behind
+``dfe_sram_2p``:
+
+- Receive ring: port A written on clk_smp, port B read on clk_core, 256 pairs.
+  Its Gray pointers cross through ``dfe_sync``.
+- One coefficient bank per lane: address {remote[4:0], tap[2:0]}, word
+  {Q[15:0], I[15:0]}. Port B reads and port A writes, both on clk_core.
+
+A_DLY and B_DLY are tied to 1 and the BIST pins are tied off. Read data goes
+straight into a register next to the pins (access 5.3 ns at the slow corner, so
+nothing else is on that path). The flops that drive a bank's enables, address
+and data take a reset that asserts on a clk_core edge, and the lane clock gates
+are held open during reset, so a reset never cuts a bank access in half.
+
+Units
+=====
+
+===================== ======================================================== =========
+unit                  contents                                                 clock
+===================== ======================================================== =========
+``dfe_ring_wr``       sample input registers, write pointer, Gray pointer,     clk_smp
+                      overflow flag
+``dfe_ring_rd``       read pointer, occupancy, pair pops                       clk_core
+``dfe_sample_lane``   bank, sample delay segment, complex 16x8 product,        clk_core
+                      accumulator, update product, saturating adder (x3)
+``dfe_symbol_lane``   bank, symbol delay segment with valid bits, rotation     clk_core
+                      product, accumulator, update, saturation (x6)
+``dfe_combine``       nine-input sum, b1 term, slicer, error, step sizes,      clk_core
+                      error distribution
+``dfe_sequencer``     header, prologue, preamble, slot cadence, reference      clk_core
+                      intake, drain, halt and re-arm, initialization
+``dfe_regs``          register port and its synchronizer, registers, status    clk_core
+``dfe_sram_2p``       the kit SRAM
+``dfe_clock_gate``    ``sg13g2_slgcp_1``, test enable on scan_en
+``dfe_sync``          two-flop synchronizer
+``dfe_reset_sync``    asynchronous assert, synchronous release; follows the
+                      reset port in scan mode
+===================== ======================================================== =========
+
+Symbol lanes 0 to 3 hold the replica taps a0 to a31 and lanes 4 and 5 the
+feedback taps b1 to b16. The RTL parameter ``LANES`` takes 9 (3 sample and 6
+symbol lanes, the built design) or 6 (2 and 4, 12 taps a lane, 512-word banks).
+The 6-lane variant synthesizes for sizing only. Its schedule (a one-slot delay)
+has not been written or reviewed.
+
+Clocks and resets
+=================
+
+========= =================== ==========================================
+clock     period              domain
+========= =================== ==========================================
+clk_core  7.2727 ns           lanes, combiner, sequencer, registers, ring read
+clk_smp   25 ns               ring write side; asynchronous to clk_core
+========= =================== ==========================================
+
+rst_core_n and rst_smp_n are asynchronous, active low, and released through
+``dfe_reset_sync`` in their own domain. A core reset returns every register to
+its reset value. A sample-domain reset clears the ring write side. Each is
+carried into the other domain, where it clears the ring pointers and halts the
+block. The registers keep their contents through a sample-domain reset.
+
+Crossings:
+
+- Gray write pointer to clk_core and Gray read pointer to clk_smp, through
+  ``dfe_sync``;
+- each reset into the other domain (reset scheme);
+- the armed state to clk_smp and the overflow flag to clk_core, through
+  ``dfe_sync``;
+- reg_req through ``dfe_sync``; reg_we, reg_addr and reg_wdata are held by the
+  host and sampled once the synchronized request is seen.
+
+Modes and scan
+==============
+
+The modes are ``func`` and ``shift``. In shift both clocks run at 40 ns and
+scan_en and scan_mode are 1. The scan is full, in seven chains. Chain 6 holds
+every clk_smp flop and chains 0 to 5 split the clk_core flops evenly. The lane
+clocks are gated by ``dfe_clock_gate``, whose test enable is scan_en. In
+scan_mode each reset synchronizer output follows its reset port. No chain ends
+on a synchronizer's first stage.
