@@ -1,0 +1,26 @@
+// Reset synchronizer with asynchronous assertion and synchronous release.
+module dfe_reset_sync (
+    input  clk,
+    input  rst_n_in,
+    input  scan_mode,
+    output rst_n_out
+);
+
+reg stage1_q;
+reg stage2_q;
+
+always @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+        stage1_q <= 1'b0;
+        stage2_q <= 1'b0;
+    end else begin
+        stage1_q <= 1'b1;
+        stage2_q <= stage1_q;
+    end
+end
+
+// Scan mode hands the reset port straight to the domain so that the tester
+// controls every asynchronous reset directly.
+assign rst_n_out = scan_mode ? rst_n_in : stage2_q;
+
+endmodule
