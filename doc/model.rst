@@ -1,0 +1,206 @@
+===============
+Reference model
+===============
+
+The reference model is a slot-level, bit-exact description of ``kowari_dfe``
+in plain Python (3.11, standard library only). It follows the equations of the
+specification rather than the RTL pipeline: one function call per slot, the
+nine lane sums written out as loops, and the delayed update kept as a list of
+pending errors. The testbench does not run it. We run it offline to write one
+case file per bench run, and the bench compares the RTL against the outputs
+recorded there.
+
+================================ ===============================================
+file                             contents
+================================ ===============================================
+``model/kowari_model.py``        arithmetic, burst at the slot level, registers
+                                 and coefficient banks
+``model/scene.py``               stimulus: inbound burst, outbound carrier,
+                                 noise and int8 quantization
+``model/make_cases.py``          the eleven case scripts
+``model/test_model.py``          self-check of the model
+``tests/cases/*.hex``            generated case files
+================================ ===============================================
+
+The cases are written with ``python3 model/make_cases.py`` (about 7 s), which
+also prints the size and the convergence figures of every case. The self-check
+runs with ``python3 -m unittest discover -s model``. Every case uses a fixed
+seed, so the files are reproducible byte for byte.
+
+Model
+=====
+
+``run_burst`` takes the coefficient set of the remote, the registers captured
+at the header, the L + 12 pairs, the L + 31 references and the empty slots
+given as a map from symbol n to the number of empty slots before its slot. It
+builds the slot list (live slots, empty slots and the two drain slots) and
+walks it. In each slot the current set is read. A live slot forms S, the b1
+term, x + jq, y, the decision and the error from that set. Then the update of
+the slot two before, if that slot was live, is added to the set with 16-bit
+saturation, so slot m + 1 sees the set of slot m plus the update of slot m - 2.
+The update uses the error of slot m - 2 together with the samples, references
+and decisions that multiplied each tap in slot m - 2.
+
+The model checks the widths that the specification gives (x and q in 23 bits,
+e in 11, scaled errors in 19) and stops with an error if a value leaves its
+format, so a scene that overflows cannot produce a silent expectation.
+
+``KowariDfe`` holds what lives between bursts: the registers, the sticky
+STATUS bits, the pending INIT marks, BURST_COUNT, EMPTY_SLOTS and one set per
+remote. A set is unknown after power-up and after a burst that a halt cut
+short, and the model refuses to run a burst on an unknown set, so the
+generator must INIT it first. Marked sets are written at once when the block is
+armed, and at the ARM otherwise. Because the generator runs every burst to its
+end as it queues it, an INIT written while a burst is in flight lands after
+that burst in the model, as it does in the block.
+
+Stimulus
+========
+
+Each burst is built as the hub's receiver would see it:
+
+- The inbound symbols are the preamble from ``PREAMBLE_SEED`` followed by
+  random data, raised-cosine shaped (roll-off 0.35, two symbols either side)
+  at two samples per symbol, with symbol n peaking on s[2n].
+- The remote's path has a gain of 0.85 to 1.0, a phase of up to 23 degrees,
+  echoes at half-symbol offsets (up to 0.25, one of them a precursor) and a
+  phase jitter of up to 1.7 degrees from burst to burst. Each remote keeps its path
+  through a case, so its learned set stays useful.
+- The outbound carrier uses random codes 0 to 7 and reaches the input 10
+  symbols after its reference, through its own path with two echoes, at a
+  gain of 0.3 and a phase of 63 degrees. The references given to the block are the
+  31 before the first symbol and one per symbol.
+- Complex Gaussian noise of 0.015 per component is added, and each component
+  is rounded at unity 64 and clipped to int8.
+
+The step sizes are 128 for the feedforward and replica classes and 64 for
+feedback in most cases. Larger steps (255 in the feedforward class with 128
+elsewhere) diverge on these paths, because the replica class sees 32 taps of
+unit power. Outside the edge and register cases, a remote's first 8PSK burst
+after INIT gets a preamble of 128 to 255 symbols and its first QPSK burst 40 to
+96. Later bursts get a preamble of 16 to 64.
+
+Case scripts
+============
+
+Every case starts from power-on. It reads STATUS (0x0005), clears CORE_RESET,
+writes INIT for each remote it uses, writes ARM and sets the registers. The
+generator keeps to a few rules so that the expectations do not depend on the
+bench's timing:
+
+- A write to a captured register, INIT or ARM is placed only where the bench
+  has already seen an output of the last queued burst (``WAIT_OUTPUTS``) or
+  after ``WAIT_IDLE``. Otherwise the header driver could take the next header
+  before the write lands.
+- STATUS, BURST_COUNT and EMPTY_SLOTS are read only after ``WAIT_IDLE`` or
+  while the block is halted.
+- After every ARM the script waits 40 clk_core cycles before it queues pairs.
+  The ring takes pairs only from the fourth clk_smp edge after the
+  acknowledge.
+- ``GAP`` records follow the ``HEADER`` of their burst, ahead of its pairs
+  and references.
+- A cut burst queues all of its pairs and references but only the outputs
+  before ``WAIT_OUTPUTS``, and the reset is followed by ``FIRST_CYCLE`` and
+  ``FLUSH``.
+
+The generator also checks that each case really shows what it is meant to
+show. A burst that should see the last write-backs of an earlier burst, or an
+INIT, must give different outputs when it is rerun from the set without them.
+The exact bursts with GAP records must differ from the same bursts with no
+empty slot. In the decision-only part, the model runs every burst over six
+random slot patterns, with up to 60 % of the symbols preceded by one to three
+empty slots. Every decision must equal the transmitted symbol in all of them.
+
+===============  ======= ======= ==========================================================
+case             records symbols exercises
+===============  ======= ======= ==========================================================
+workload          9496    3072   six 512-symbol 8PSK bursts of two remotes back to back,
+                                 preamble 192 on the first of each, then 64
+qpsk              3200     954   QPSK, L = 40, 64, 100, 160, 250, 333 and 7, preamble
+                                 equal to L, shorter and 0, lengths changed during bursts
+training         15598    5120   one remote, 8PSK, preamble 255 in a 1024-symbol burst,
+                                 then four bursts of 1024 with preamble 32
+edges              756     138   L = 1, 2, 3 and 17, preamble longer than L, preamble 0,
+                                 BURST_LENGTH 0 and 0xFFF read back, then a burst that
+                                 shows the drain of the 17-symbol burst
+gaps              2516     736   GAP k = 1, 2 and 3 at n = 1, 2, 5, consecutive symbols and
+                                 the last symbol, EMPTY_SLOTS, then SMP_PACE 1 with
+                                 CHECK_MODE 1 on three quiet QPSK bursts (noise 0.004)
+back_to_back      4369    1328   same remote back to back, four remotes (0, 1, 2, 31),
+                                 INIT of another remote and of the remote in flight
+                                 during a burst, seed change during a burst
+reset_core        1991     488   core reset after 40 outputs of 192, FIRST_CYCLE 0, every
+                                 register at reset, INIT while halted, exact bursts of the
+                                 reinitialized remote and of a remote kept through reset
+reset_smp         1645     409   sample-domain reset after 25 outputs of 128,
+                                 FIRST_CYCLE 1, STATUS 0x0009, registers and counters
+                                 kept, W1C, re-arm, exact bursts
+overflow           909     192   264 pairs blasted with no header, STATUS 0x0003, FLUSH,
+                                 W1C, re-arm, an exact burst
+idle               1163     352   burst, WAIT_IDLE and 300 cycles, a burst of the same
+                                 remote that depends on the last write-backs
+registers          508      72   reset values, all ones, zeros and two patterns through
+                                 the field widths, read-only and unmapped addresses
+                                 (aliases of 0x01 to 0x0A included), STATUS W1C, INIT
+                                 while halted, ARM of 0, ARM while armed, BURST_COUNT
+                                 and EMPTY_SLOTS after three bursts, EMPTY_SLOTS clear
+===============  ======= ======= ==========================================================
+
+All eleven cases hold 12,861 burst symbols, against the budget of about
+60,000.
+
+Convergence
+===========
+
+Decision errors count the slicer decision against the transmitted symbol
+after the preamble. The b1 peak is the largest component of b1 at the start of
+any slot.
+
+===============  =================== ==============
+case             decision errors     largest abs b1
+===============  =================== ==============
+workload         0 of 2432           955
+qpsk             0 of 770            750
+training         0 of 4737           1404
+edges            1 of 52             786
+gaps             0 of 464            325
+back_to_back     0 of 320            946
+reset_core       0 of 112            958
+reset_smp        0 of 96             1288
+overflow         0 of 32             513
+idle             0 of 112            1314
+registers        0 of 36             435
+===============  =================== ==============
+
+The one error in ``edges`` is in a 17-symbol burst with no preamble, straight
+after INIT, which is part of the edge being tested. In ``training``, b1 stays
+between 1274 and 1404 (0.08 of unity) over the five bursts. Ten samples of
+that case are clipped.
+
+Readings of the specification
+=============================
+
+Where the specification leaves room, the model takes the readings below. Each
+one is a single place in the code.
+
+- The update applied in slot m uses the regressors of slot m - 2, the ones
+  that multiplied each tap when the error was formed, not the delay-line
+  contents at slot m.
+- The slicer works on x + jq at unity 1024, before the shift and saturation
+  that give y. At the origin every 8PSK test holds, so the decision is 4.
+- out_dec is the slicer's decision d[n] during the preamble as well, not the
+  preamble symbol.
+- The first slot of a burst is live. Empty slots before symbol 0 would not
+  change any output, but they would count in EMPTY_SLOTS.
+- EMPTY_SLOTS counts the empty slots between the first slot and the last live
+  slot. Drain slots are not counted. BURST_COUNT counts the bursts that finish
+  their drain, so a burst cut by a halt is not counted.
+- ARM and INIT read 0. Bits outside a field read 0, and all six address bits
+  are decoded.
+- STATUS reads 0x0005 after power-on and after a core reset. A sample-domain
+  reset sets SMP_RESET but not CORE_RESET, and it keeps BURST_COUNT and
+  EMPTY_SLOTS along with the other registers.
+- A core reset clears any INIT mark (no case depends on it).
+- The overflow case sends 264 pairs rather than 257. Armed and idle, the read
+  side moves up to four pairs out of the SRAM into its prefetch buffer, so 257
+  pairs do not fill the ring.

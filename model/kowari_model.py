@@ -1,0 +1,475 @@
+from dataclasses import dataclass
+
+# SYMBOL POINTS AND FORMATS
+PSK_POINTS = (
+    (256, 0),
+    (181, 181),
+    (0, 256),
+    (-181, 181),
+    (-256, 0),
+    (-181, -181),
+    (0, -256),
+    (181, -181),
+)
+
+SAMPLE_TAPS = 24
+REPLICA_TAPS = 32
+FEEDBACK_TAPS = 16
+CURSOR_TAP = 12
+COEFFICIENT_UNITY = 16384
+REMOTES = 32
+
+COEFFICIENT_BITS = 16
+PARTIAL_SUM_BITS = 23
+Y_BITS = 10
+ERROR_BITS = 11
+SCALED_ERROR_BITS = 19
+
+PROLOGUE_PAIRS = 12
+PROLOGUE_REFERENCES = 31
+LEADING_SAMPLES = 12  # P[-6] holds s[-12]
+DRAIN_SLOTS = 2
+MAX_BURST_LENGTH = 4096
+
+# REGISTER MAP
+ID = 0x00
+CONTROL = 0x01
+ARM = 0x02
+INIT = 0x03
+STATUS = 0x04
+MU_FF = 0x05
+MU_REPLICA = 0x06
+MU_FEEDBACK = 0x07
+BURST_LENGTH = 0x08
+PREAMBLE_LENGTH = 0x09
+PREAMBLE_SEED = 0x0A
+BURST_COUNT = 0x0B
+EMPTY_SLOTS = 0x0C
+
+ID_VALUE = 0xDF09
+
+CONFIG_RESET = {
+    CONTROL: 0x0000,
+    MU_FF: 0x0000,
+    MU_REPLICA: 0x0000,
+    MU_FEEDBACK: 0x0000,
+    BURST_LENGTH: 0x0040,
+    PREAMBLE_LENGTH: 0x0000,
+    PREAMBLE_SEED: 0x0001,
+}
+
+CONFIG_MASK = {
+    CONTROL: 0x0001,
+    MU_FF: 0x00FF,
+    MU_REPLICA: 0x00FF,
+    MU_FEEDBACK: 0x00FF,
+    BURST_LENGTH: 0x0FFF,
+    PREAMBLE_LENGTH: 0x00FF,
+    PREAMBLE_SEED: 0x7FFF,
+}
+
+HALTED = 1 << 0
+OVERFLOW = 1 << 1
+CORE_RESET = 1 << 2
+SMP_RESET = 1 << 3
+INIT_BUSY = 1 << 4
+BUSY = 1 << 5
+STICKY_BITS = OVERFLOW | CORE_RESET | SMP_RESET
+
+
+# ARITHMETIC
+def saturate(value, bits):
+    high = (1 << (bits - 1)) - 1
+    return max(-high - 1, min(high, value))
+
+
+def fits(value, bits):
+    return -(1 << (bits - 1)) <= value < (1 << (bits - 1))
+
+
+def rot(value, k):
+    i, q = value
+    k %= 8
+    if k & 1:
+        i, q = ((i - q) * 181) >> 8, ((i + q) * 181) >> 8
+    for _ in range(k >> 1):
+        i, q = -q, i
+    return i, q
+
+
+def slice_qpsk(x, q):
+    if q >= 0:
+        return 1 if x >= 0 else 3
+    return 7 if x >= 0 else 5
+
+
+def slice_8psk(x, q):
+    tests = (
+        256 * q - 106 * x >= 0,
+        106 * q - 256 * x >= 0,
+        -106 * q - 256 * x >= 0,
+        -256 * q - 106 * x >= 0,
+    )
+    held = sum(tests)
+    return held if tests[0] else (8 - held) % 8
+
+
+def preamble_symbols(seed, count, mod_8psk):
+    state = seed & 0x7FFF
+    symbols = []
+    for _ in range(count):
+        symbols.append(state & 7 if mod_8psk else ((state & 3) << 1) | 1)
+        for _ in range(3):
+            state = ((state << 1) & 0x7FFF) | (((state >> 14) ^ (state >> 13)) & 1)
+    return symbols
+
+
+def unpack_pair(word):
+    def component(shift):
+        value = (word >> shift) & 0xFF
+        return value - 256 if value & 0x80 else value
+
+    return (component(0), component(8)), (component(16), component(24))
+
+
+def pack_pair(first, second):
+    word = 0
+    for shift, value in zip((0, 8, 16, 24), (*first, *second)):
+        word |= (value & 0xFF) << shift
+    return word
+
+
+def pack_output(y):
+    return ((y[1] & 0x3FF) << 10) | (y[0] & 0x3FF)
+
+
+# COEFFICIENT SET
+@dataclass
+class Taps:
+    feedforward: list  # c[0..23]
+    replica: list      # a[0..31]
+    feedback: list     # b[1..16] at index 0..15
+
+    @classmethod
+    def initial(cls):
+        feedforward = [(0, 0)] * SAMPLE_TAPS
+        feedforward[CURSOR_TAP] = (COEFFICIENT_UNITY, 0)
+        return cls(feedforward, [(0, 0)] * REPLICA_TAPS, [(0, 0)] * FEEDBACK_TAPS)
+
+    def copy(self):
+        return Taps(list(self.feedforward), list(self.replica), list(self.feedback))
+
+
+@dataclass(frozen=True)
+class BurstConfig:
+    mod_8psk: bool
+    mu_ff: int
+    mu_replica: int
+    mu_feedback: int
+    length: int
+    preamble_length: int
+    preamble_seed: int
+
+
+@dataclass
+class SymbolResult:
+    y: tuple
+    decision: int
+    used: int      # dh[n], the preamble symbol or the decision
+    error: tuple
+
+
+@dataclass
+class BurstResult:
+    symbols: list
+    taps: Taps            # the set after the drain
+    taps_at_drain: Taps   # the set the first drain slot reads
+    b1_peak: int
+    empty_slots: int
+
+    @property
+    def outputs(self):
+        return [(pack_output(s.y), s.decision) for s in self.symbols]
+
+
+# EQUALIZER
+class BurstArithmetic:
+    def __init__(self, config, pairs, references):
+        length = config.length
+        if len(pairs) != length + PROLOGUE_PAIRS:
+            raise ValueError(f"{len(pairs)} pairs for a burst of {length}")
+        if len(references) != length + PROLOGUE_REFERENCES:
+            raise ValueError(f"{len(references)} references for a burst of {length}")
+        self.config = config
+        self.samples = [sample for word in pairs for sample in unpack_pair(word)]
+        self.references = list(references)
+        self.used = []
+        preamble_count = min(config.preamble_length, length)
+        self.preamble = preamble_symbols(config.preamble_seed, preamble_count, config.mod_8psk)
+
+    def sample(self, k):
+        return self.samples[k + LEADING_SAMPLES]
+
+    def reference(self, k):
+        return self.references[k + PROLOGUE_REFERENCES]
+
+    def decision(self, k):
+        return self.used[k] if k >= 0 else None
+
+    def partial_sum(self, taps, n):
+        total_i = total_q = 0
+
+        # sample lanes
+        for lane in range(3):
+            lane_i = lane_q = 0
+            for j in range(8 * lane, 8 * lane + 8):
+                ci, cq = taps.feedforward[j]
+                si, sq = self.sample(2 * n + CURSOR_TAP - j)
+                lane_i += ci * si - cq * sq
+                lane_q += ci * sq + cq * si
+            total_i += lane_i >> 10
+            total_q += lane_q >> 10
+
+        # replica lanes
+        for lane in range(4):
+            lane_i = lane_q = 0
+            for j in range(8 * lane, 8 * lane + 8):
+                pi, pq = rot(taps.replica[j], self.reference(n - j))
+                lane_i += pi
+                lane_q += pq
+            total_i -= lane_i >> 4
+            total_q -= lane_q >> 4
+
+        # feedback lanes, lane 4 without b1
+        for first, last in ((2, 8), (9, 16)):
+            lane_i = lane_q = 0
+            for j in range(first, last + 1):
+                code = self.decision(n - j)
+                if code is not None:
+                    pi, pq = rot(taps.feedback[j - 1], code)
+                    lane_i += pi
+                    lane_q += pq
+            total_i -= lane_i >> 4
+            total_q -= lane_q >> 4
+
+        return total_i, total_q
+
+    def b1_term(self, taps, n):
+        code = self.decision(n - 1)
+        if code is None:
+            return 0, 0
+        bi, bq = rot(taps.feedback[0], code)
+        return bi >> 4, bq >> 4
+
+    def symbol(self, taps, n):
+        config = self.config
+        si, sq = self.partial_sum(taps, n)
+        bi, bq = self.b1_term(taps, n)
+        x, q = si - bi, sq - bq
+        if not (fits(x, PARTIAL_SUM_BITS) and fits(q, PARTIAL_SUM_BITS)):
+            raise OverflowError(f"x + jq = {x} + j{q} leaves {PARTIAL_SUM_BITS} bits")
+
+        y = (saturate(x >> 2, Y_BITS), saturate(q >> 2, Y_BITS))
+        decision = slice_8psk(x, q) if config.mod_8psk else slice_qpsk(x, q)
+        used = self.preamble[n] if n < len(self.preamble) else decision
+        self.used.append(used)
+        pi, pq = PSK_POINTS[used]
+        error = (pi - y[0], pq - y[1])
+        if not (fits(error[0], ERROR_BITS) and fits(error[1], ERROR_BITS)):
+            raise OverflowError(f"error {error} leaves {ERROR_BITS} bits")
+        return SymbolResult(y, decision, used, error)
+
+    def scaled_errors(self, error):
+        ei, eq = error
+        config = self.config
+        feedforward = (ei * config.mu_ff, eq * config.mu_ff)
+        replica = (-(ei * config.mu_replica), -(eq * config.mu_replica))
+        feedback = (-(ei * config.mu_feedback), -(eq * config.mu_feedback))
+        for value in (*feedforward, *replica, *feedback):
+            if not fits(value, SCALED_ERROR_BITS):
+                raise OverflowError(f"scaled error {value} leaves {SCALED_ERROR_BITS} bits")
+        return feedforward, replica, feedback
+
+    def apply_update(self, taps, n, error):
+        eps_ff, eps_replica, eps_feedback = self.scaled_errors(error)
+
+        # feedforward
+        ei, eq = eps_ff
+        for j in range(SAMPLE_TAPS):
+            si, sq = self.sample(2 * n + CURSOR_TAP - j)
+            ui = (ei * si + eq * sq + (1 << 12)) >> 13
+            uq = (eq * si - ei * sq + (1 << 12)) >> 13
+            taps.feedforward[j] = add_saturated(taps.feedforward[j], (ui, uq))
+
+        # replica
+        for j in range(REPLICA_TAPS):
+            taps.replica[j] = add_saturated(taps.replica[j], symbol_update(eps_replica, self.reference(n - j)))
+
+        # feedback, none for an empty decision entry
+        for j in range(1, FEEDBACK_TAPS + 1):
+            code = self.decision(n - j)
+            if code is not None:
+                taps.feedback[j - 1] = add_saturated(taps.feedback[j - 1], symbol_update(eps_feedback, code))
+
+
+def symbol_update(eps, code):
+    ri, rq = rot(eps, -code)
+    return (ri + (1 << 6)) >> 7, (rq + (1 << 6)) >> 7
+
+
+def add_saturated(coefficient, update):
+    return (
+        saturate(coefficient[0] + update[0], COEFFICIENT_BITS),
+        saturate(coefficient[1] + update[1], COEFFICIENT_BITS),
+    )
+
+
+def slot_pattern(length, gaps):
+    slots = []
+    for n in range(length):
+        slots.extend([None] * gaps.get(n, 0))
+        slots.append(n)
+    return slots
+
+
+def run_burst(taps, config, pairs, references, gaps=None):
+    """One burst at the slot level: gaps maps symbol n to the empty slots just before its slot."""
+    gaps = dict(gaps or {})
+    if any(n < 1 or n >= config.length or k < 0 for n, k in gaps.items()):
+        raise ValueError(f"bad gap list {gaps}")
+    arithmetic = BurstArithmetic(config, pairs, references)
+    current = taps.copy()
+    slots = slot_pattern(config.length, gaps) + [None] * DRAIN_SLOTS
+    first_drain = len(slots) - DRAIN_SLOTS
+
+    # delayed LMS: slot m reads the set, and its write-back adds the update of slot m-2
+    pending = []
+    symbols = []
+    b1_peak = 0
+    taps_at_drain = None
+    for m, n in enumerate(slots):
+        if m == first_drain:
+            taps_at_drain = current.copy()
+        b1_peak = max(b1_peak, abs(current.feedback[0][0]), abs(current.feedback[0][1]))
+        if n is None:
+            pending.append(None)
+        else:
+            result = arithmetic.symbol(current, n)
+            symbols.append(result)
+            pending.append((n, result.error))
+        if m >= 2 and pending[m - 2] is not None:
+            arithmetic.apply_update(current, *pending[m - 2])
+
+    return BurstResult(symbols, current, taps_at_drain, b1_peak, sum(gaps.values()))
+
+
+# BLOCK
+class UnknownState(Exception):
+    pass
+
+
+class KowariDfe:
+    """Register-level state of the block between bursts, with one coefficient set per remote."""
+
+    def __init__(self):
+        # banks hold random data at power-up, so every set starts unknown
+        self.banks = [None] * REMOTES
+        self.core_reset()
+
+    # resets and halts
+    def core_reset(self):
+        self.config = dict(CONFIG_RESET)
+        self.sticky = CORE_RESET
+        self.halted = True
+        self.marked = set()
+        self.burst_count = 0
+        self.empty_slots = 0
+
+    def smp_reset(self):
+        self.halted = True
+        self.sticky |= SMP_RESET
+
+    def ring_overflow(self):
+        self.halted = True
+        self.sticky |= OVERFLOW
+
+    # register port
+    def write(self, address, data):
+        data &= 0xFFFF
+        if address in CONFIG_MASK:
+            self.config[address] = data & CONFIG_MASK[address]
+        elif address == ARM and data & 1:
+            self.halted = False
+            self.run_initialization()
+        elif address == INIT:
+            self.marked.add(data & 0x1F)
+            self.run_initialization()
+        elif address == STATUS:
+            self.sticky &= ~(data & STICKY_BITS)
+        elif address == EMPTY_SLOTS:
+            self.empty_slots = 0
+
+    def read(self, address):
+        if address == ID:
+            return ID_VALUE
+        if address in CONFIG_MASK:
+            return self.config[address]
+        if address == STATUS:
+            return (HALTED if self.halted else 0) | self.sticky | (INIT_BUSY if self.marked else 0)
+        if address == BURST_COUNT:
+            return self.burst_count
+        if address == EMPTY_SLOTS:
+            if self.empty_slots is None:
+                raise UnknownState("EMPTY_SLOTS depends on the slot pattern")
+            return self.empty_slots
+        return 0
+
+    def run_initialization(self):
+        # Marked sets are written only while armed, and the next header waits for them.
+        if self.halted:
+            return
+        for remote in sorted(self.marked):
+            self.banks[remote] = Taps.initial()
+        self.marked.clear()
+
+    # bursts
+    def captured_config(self):
+        length = self.config[BURST_LENGTH] or MAX_BURST_LENGTH
+        return BurstConfig(
+            mod_8psk=bool(self.config[CONTROL] & 1),
+            mu_ff=self.config[MU_FF],
+            mu_replica=self.config[MU_REPLICA],
+            mu_feedback=self.config[MU_FEEDBACK],
+            length=length,
+            preamble_length=self.config[PREAMBLE_LENGTH],
+            preamble_seed=self.config[PREAMBLE_SEED],
+        )
+
+    def taps_of(self, remote):
+        if self.banks[remote] is None:
+            raise UnknownState(f"remote {remote} has no known coefficient set")
+        return self.banks[remote]
+
+    def burst(self, remote, pairs, references, gaps=None, cut_after=None):
+        """Run a burst; with cut_after, a halt ends it after that many outputs."""
+        if self.halted:
+            raise UnknownState("header sent to a halted block")
+        result = run_burst(self.taps_of(remote), self.captured_config(), pairs, references, gaps)
+        if cut_after is None:
+            self.banks[remote] = result.taps
+            self.count_burst(result.empty_slots)
+            return result
+
+        # a halt drops the pending write-backs, so part of the updates landed
+        if gaps:
+            raise ValueError("a cut burst must have no empty slots")
+        self.banks[remote] = None
+        result.symbols = result.symbols[:cut_after]
+        return result
+
+    def count_burst(self, empty_slots):
+        self.burst_count = (self.burst_count + 1) & 0xFFFF
+        if self.empty_slots is not None and empty_slots is not None:
+            self.empty_slots = min(0xFFFF, self.empty_slots + empty_slots)
+        else:
+            self.empty_slots = None

@@ -1,0 +1,176 @@
+import unittest
+
+from kowari_model import (
+    ARM, BURST_LENGTH, CONTROL, INIT, PREAMBLE_SEED, PSK_POINTS, STATUS, BurstConfig, KowariDfe, Taps,
+    add_saturated, pack_output, preamble_symbols, rot, run_burst, slice_8psk, slice_qpsk,
+)
+from scene import Path, Scene, echo
+
+NO_OUTBOUND = Path(0.0, 0.0, delay=10)
+
+
+def config(length, preamble, mod_8psk=True, mu=(128, 128, 64), seed=0x1234):
+    return BurstConfig(mod_8psk, *mu, length, preamble, seed)
+
+
+class Rotation(unittest.TestCase):
+    def test_known_values(self):
+        self.assertEqual(rot((1000, 0), 0), (1000, 0))
+        self.assertEqual(rot((1000, 0), 1), (707, 707))
+        self.assertEqual(rot((0, 1000), 2), (-1000, 0))
+        self.assertEqual(rot((100, -50), 3), (-35, 106))
+        self.assertEqual(rot((300, 200), 4), (-300, -200))
+        self.assertEqual(rot((-1, 0), 1), (-1, -1))
+        self.assertEqual(rot((1000, 0), -1), rot((1000, 0), 7))
+        self.assertEqual(rot((1000, 0), 7), (707, -707))
+
+    def test_turns_match_the_points(self):
+        for code, point in enumerate(PSK_POINTS):
+            self.assertEqual(rot((256, 0), code), point)
+
+    def test_round_trip_within_rounding(self):
+        for value in ((12345, -6789), (-32768, 32767), (5, 3)):
+            for code in range(8):
+                back = rot(rot(value, code), -code)
+                # 181/256 is slightly under 1/sqrt(2), so two steps lose up to 3e-4
+                allowed = 2 + 3e-4 * max(abs(value[0]), abs(value[1]))
+                self.assertLessEqual(abs(back[0] - value[0]), allowed)
+                self.assertLessEqual(abs(back[1] - value[1]), allowed)
+
+
+class Slicer(unittest.TestCase):
+    def test_points_at_each_code(self):
+        for code, (i, q) in enumerate(PSK_POINTS):
+            for scale in (1, 4, 100):
+                self.assertEqual(slice_8psk(i * scale, q * scale), code)
+                if code & 1:
+                    self.assertEqual(slice_qpsk(i * scale, q * scale), code)
+
+    def test_points_turned_by_twenty_degrees(self):
+        for code in range(8):
+            for turn in (-20, 20):
+                value = (2048 * echo(1.0, 45 * code + turn)).real, (2048 * echo(1.0, 45 * code + turn)).imag
+                self.assertEqual(slice_8psk(round(value[0]), round(value[1])), code)
+
+    def test_boundaries(self):
+        self.assertEqual(slice_8psk(256, 106), 1)  # t0 = 0 holds
+        self.assertEqual(slice_8psk(256, 105), 0)
+        self.assertEqual(slice_8psk(0, 0), 4)  # all four tests hold at the origin
+        self.assertEqual(slice_qpsk(0, 0), 1)
+        self.assertEqual(slice_qpsk(-1, 0), 3)
+        self.assertEqual(slice_qpsk(0, -1), 7)
+
+
+class Preamble(unittest.TestCase):
+    def test_first_symbols(self):
+        self.assertEqual(preamble_symbols(1, 6, True), [1, 0, 0, 0, 0, 3])
+        self.assertEqual(preamble_symbols(1, 6, False), [3, 1, 1, 1, 1, 7])
+
+    def test_full_period(self):
+        state_symbols = preamble_symbols(0x2B41, 32767 + 20, True)
+        self.assertEqual(state_symbols[:20], state_symbols[32767:])
+        self.assertNotEqual(state_symbols[:20], state_symbols[1000:1020])
+
+
+class Formats(unittest.TestCase):
+    def test_saturating_add(self):
+        self.assertEqual(add_saturated((32760, -32760), (100, -100)), (32767, -32768))
+
+    def test_output_packing(self):
+        self.assertEqual(pack_output((-1, 1)), (1 << 10) | 0x3FF)
+        self.assertEqual(pack_output((-512, 511)), (511 << 10) | 0x200)
+
+
+class Adaptation(unittest.TestCase):
+    def test_noiseless_channel_converges(self):
+        path = Path(0.85, 0.3, {0: 1.0, 2: echo(0.2, -60), 5: echo(0.1, 100)})
+        outbound = Path(0.3, 1.1, {0: 1.0, 1: echo(0.25, -30)}, delay=10)
+        scene = Scene(7, outbound, 0.0)
+        taps = Taps.initial()
+        for preamble in (255, 32):
+            setting = config(768, preamble)
+            burst = scene.burst(setting, path)
+            result = run_burst(taps, setting, burst.pairs, burst.references)
+            taps = result.taps
+        wrong = sum(s.decision != sent for s, sent in zip(result.symbols, burst.symbols))
+        self.assertEqual(wrong, 0)
+        tail = result.symbols[-200:]
+        mean_square = sum(s.error[0] ** 2 + s.error[1] ** 2 for s in tail) / len(tail)
+        self.assertLess(mean_square, 0.003 * 256 ** 2)
+
+    def test_replica_learns_the_echo(self):
+        # The outbound path reaches s[2n] as 0.25 p(r[n-5]) exactly, so a[5] must grow to +0.25.
+        scene = Scene(3, Path(0.25, 0.0, delay=5), 0.0)
+        setting = config(600, 600, mu=(0, 128, 0))
+        burst = scene.burst(setting, Path(1.0, 0.0))
+        result = run_burst(Taps.initial(), setting, burst.pairs, burst.references)
+        replica = result.taps.replica
+        self.assertAlmostEqual(replica[5][0] / 16384, 0.25, delta=0.02)
+        self.assertLess(abs(replica[5][1]), 0.02 * 16384)
+        others = max(abs(component) for j, tap in enumerate(replica) if j != 5 for component in tap)
+        self.assertLess(others, 0.02 * 16384)
+        first = sum(abs(s.error[0]) + abs(s.error[1]) for s in result.symbols[:50])
+        last = sum(abs(s.error[0]) + abs(s.error[1]) for s in result.symbols[-50:])
+        self.assertLess(last, first / 4)
+
+
+class Schedule(unittest.TestCase):
+    def setUp(self):
+        scene = Scene(11, Path(0.3, 1.1, delay=10), 0.02)
+        self.setting = config(40, 40)
+        self.frozen = config(40, 40, mu=(0, 0, 0))
+        self.burst = scene.burst(self.setting, Path(0.8, 0.3, {0: 1.0, 2: echo(0.2, 50)}))
+
+    def outputs(self, setting, gaps=None):
+        return run_burst(Taps.initial(), setting, self.burst.pairs, self.burst.references, gaps).outputs
+
+    def test_two_slot_delay(self):
+        # symbol n sees the updates of symbols up to n-3 when no slot is empty
+        adapting = self.outputs(self.setting)
+        frozen = self.outputs(self.frozen)
+        self.assertEqual(adapting[:3], frozen[:3])
+        self.assertNotEqual(adapting[3], frozen[3])
+
+    def test_empty_slot_brings_the_update_forward(self):
+        adapting = self.outputs(self.setting, {2: 1})
+        frozen = self.outputs(self.frozen)
+        self.assertEqual(adapting[:2], frozen[:2])
+        self.assertNotEqual(adapting[2], frozen[2])
+
+    def test_empty_slots_alone_change_nothing_when_frozen(self):
+        self.assertEqual(self.outputs(self.frozen, {1: 3, 20: 1, 39: 2}), self.outputs(self.frozen))
+
+    def test_drain_lands_every_update(self):
+        one = config(1, 1)
+        result = run_burst(Taps.initial(), one, self.burst.pairs[:13], self.burst.references[:32])
+        self.assertEqual(result.taps_at_drain, Taps.initial())
+        self.assertNotEqual(result.taps, Taps.initial())
+
+
+class Registers(unittest.TestCase):
+    def test_reset_and_fields(self):
+        block = KowariDfe()
+        self.assertEqual(block.read(STATUS), 0x0005)
+        self.assertEqual(block.read(BURST_LENGTH), 0x0040)
+        self.assertEqual(block.read(PREAMBLE_SEED), 0x0001)
+        block.write(CONTROL, 0xFFFF)
+        block.write(BURST_LENGTH, 0xFFFF)
+        self.assertEqual(block.read(CONTROL), 0x0001)
+        self.assertEqual(block.read(BURST_LENGTH), 0x0FFF)
+        block.write(BURST_LENGTH, 0)
+        self.assertEqual(block.captured_config().length, 4096)
+        self.assertEqual(block.read(0x2A), 0)
+
+    def test_init_waits_for_arm(self):
+        block = KowariDfe()
+        block.write(INIT, 7)
+        self.assertEqual(block.read(STATUS), 0x0015)
+        self.assertIsNone(block.banks[7])
+        block.write(STATUS, 0xFFFF)
+        block.write(ARM, 1)
+        self.assertEqual(block.read(STATUS), 0x0000)
+        self.assertEqual(block.banks[7], Taps.initial())
+
+
+if __name__ == "__main__":
+    unittest.main()
