@@ -1,0 +1,201 @@
+============
+Verification
+============
+
+``kowari_dfe`` is verified at its ports by one self-checking testbench,
+``tb/kowari_dfe_tb.sv`` (module ``kowari_dfe_tb``). The bench holds the design
+once as ``dut`` with its default parameters, and it never looks inside it. It
+knows no arithmetic. Every expected output and register value comes from a case
+file that the reference model writes, and the bench replays that file through
+the ports and compares what comes back. The bench is written to run on the gate
+netlist as well as on the RTL.
+
+Each run reads ``tests/cases/NAME.hex``, chosen by ``+test=NAME``. The file
+holds records of four words (op and three arguments), and the bench walks them
+in order. A missing file, an unknown op or a list without END fails the run.
+
+Structure
+=========
+
+The bench has a script, three stream drivers, a register host, a monitor and a
+watchdog.
+
+- Clocks: clk_core toggles every half of ``+period_ns`` (7.2727 ns in sign-off)
+  and clk_smp has a 25 ns period, offset by 3.101 ns so that no edge of one
+  clock meets an edge of the other.
+- Script: one process that walks the records. Stream records (HEADER, PAIR,
+  REF, EXPECT, GAP) only fill queues and cost no time. Register, wait, reset and
+  flush records block the script until they are done. The script acts on
+  falling clock edges, and the drivers and the monitor act on rising edges.
+- Sample driver (clk_smp): sends queued pairs only once an ARM write has been
+  acknowledged since the last reset, and from the fifth clk_smp edge after that
+  acknowledgement on. It counts the pairs it has sent and takes the pairs
+  consumed to be 12 per accepted header plus one per output. By default it stays
+  at most 24 pairs ahead of that count and idles for one cycle at random (one
+  pair in eight), so the ring never runs empty or full inside a burst. After
+  SMP_PACE 1 it stays at most 2 pairs ahead and idles 0 to 3 cycles after each
+  pair, so slots can find the ring empty. BLAST sends its pairs back to back,
+  ahead of any queued pairs, and the script waits until the last one is taken.
+- Reference driver (clk_core): valid and ready, with 0 to 3 idle cycles drawn at
+  random after each transfer. A reference named by GAP n k is raised only
+  8k + 2 cycles after ref_ready is first seen high following the transfer of
+  r[n - 1]. With ref_ready rising in cycle 1 of a slot, the transfer then falls
+  in the middle of the window that leaves exactly k slots empty. On the RTL
+  every wait from 8k - 2 to 8k + 5 cycles gives the same outputs.
+- Header driver (clk_core): presents the next queued header at once and holds
+  it until it is taken.
+- Register host: a four-phase handshake driven from clk_core falling edges.
+  reg_we, reg_addr and reg_wdata are set one cycle before reg_req rises and held
+  until the next access. Once reg_ack is high the host reads reg_rdata, drops
+  reg_req and waits for reg_ack to fall. Every phase times out after 512 cycles.
+- Monitor (clk_core): compares every out_valid pulse in order with the next
+  expected output and watches the stream handshakes.
+- Random choices use ``$urandom`` seeded by ``+seed=N`` (default 1), so a run
+  repeats exactly.
+
+The scan inputs are held at 0 throughout.
+
+Resets
+------
+
+Every run starts with both resets asserted. rst_smp_n is released after four
+clk_smp cycles and rst_core_n about 70 ns later, each on a falling edge of its
+own clock. RESET_CORE and RESET_SMP assert their reset at the script's
+position, half a cycle after the preceding WAIT_OUTPUTS count is reached, and
+hold it for the given number of cycles of that domain.
+
+Each release is followed by a first-cycle probe. After a core reset, the
+header, a reference and a STATUS read request are all presented in the first
+clk_core cycle. The header and reference stay valid until the read completes,
+and the read must show HALTED and CORE_RESET. After a sample reset, a random
+pair is presented in the first clk_smp cycle. A STATUS read then follows that
+must show HALTED and SMP_RESET, and the pair must not reach the ring, which the
+exact outputs of the next burst show. FIRST_CYCLE records fail when the probe
+they name was not made. The drivers are held off from the reset until the probe
+ends, and FLUSH drops whatever the aborted burst left queued.
+
+Checks
+======
+
+A run fails on the first of the following, and prints ``BENCH FAIL`` with the
+record, the output number, the expected and seen values and the clk_core cycle
+(counted from time zero).
+
+============================ ===================================================
+check                        failure
+============================ ===================================================
+outputs                      out_sym and out_dec differ from the next EXPECT
+                             (out_dec only after CHECK_MODE 1)
+unexpected output            out_valid with no output expected, outside a burst
+                             or while halted
+output spacing               two outputs of one burst less than 8 cycles apart
+output hold                  out_sym or out_dec change without out_valid,
+                             except in the 16 cycles after a reset
+register reads               (rdata & mask) differs from (expected & mask)
+register port                no reg_ack, reg_ack stuck high, or reg_ack high
+                             before a request
+hdr_ready                    high while halted, or during a burst before its
+                             last output
+ref_ready                    high while halted, between bursts, or after the
+                             L + 31 references of the burst have been taken
+first-cycle probes           as above
+unknown control outputs      out_valid, ref_ready, hdr_ready or reg_ack X or Z
+                             after the first core reset release
+idle polling                 STATUS still BUSY or INIT_BUSY after 10000 polls
+============================ ===================================================
+
+The bench takes the block to be halted from every reset until an ARM write is
+requested. A sample reset reaches the core side through a synchronizer, so the
+halted checks start 8 clk_core cycles after rst_smp_n falls. A burst runs, as
+the bench sees it, from the accepted header to the L-th output, with L taken
+from the HEADER record. Monitoring starts at the first core reset release, so a
+gate netlist with random flop and SRAM contents is not judged before the reset
+has acted. The bench assumes no register or bank value that the case did not
+write, apart from the STATUS bits that the reset itself sets.
+
+At END the bench waits until every queue is sent and every expected output is
+received, then idles 256 cycles so that a stray output is caught, and prints
+``BENCH PASS``.
+
+Runs
+====
+
+The sign-off runs the bench once per case, from the project root, each time
+with ``+period_ns=7.2727``.
+
+============== ================================================================
+run            what it covers
+============== ================================================================
+workload       back-to-back 8PSK bursts on two remotes, register writes during a
+               burst, and the throughput figure
+qpsk           QPSK bursts of several lengths on alternating remotes
+training       long 8PSK bursts with long preambles on one remote
+edges          burst lengths 1, 2, 3 and 17, length 0 read back, preamble
+               longer than the burst
+gaps           held-back references (GAP) with EMPTY_SLOTS counted exactly, then
+               uncushioned pacing checked by decision only
+back_to_back   consecutive bursts on the same and on different remotes, and
+               INIT written during a burst
+reset_core     a core reset in mid-burst, register reset values, INIT of the cut
+               set, re-arm and exact bursts
+reset_smp      a sample reset in mid-burst, registers kept, re-arm and exact
+               bursts
+overflow       a ring overflow by BLAST, OVERFLOW and HALTED, re-arm and an
+               exact burst
+idle           INIT and register writes while idle, and an idle gap between
+               bursts
+registers      reset values, read-back widths, unlisted addresses, W1C and the
+               counters
+============== ================================================================
+
+The workload run also prints ``FIGURE cycles_per_symbol X``. For the burst with
+the most outputs, X is the number of cycles from its first to its last
+out_valid divided by its output count less one, so a burst with no empty slot
+gives 8.00.
+
+Watchdog
+========
+
+Every run fails with ``BENCH FAIL watchdog`` when 100 us of simulated time pass
+with no progress (a record done, a register access acknowledged, a stream
+transfer, a pair sent or an output), or when the run passes 2 ms. The longest
+run (training) ends at about 0.3 ms. The message names the record the script is
+on and what is still queued.
+
+Build and run
+=============
+
+Verilator cannot read the kit's standard-cell library, so the clock gate
+``sg13g2_slgcp_1`` is given to it as a behavioural model (a latch open while
+CLK is low and an AND gate). The kit's SRAM model
+needs ``FUNCTIONAL`` defined, and it draws a WIDTHTRUNC warning that must be
+waived for that file only (here through a Verilator configuration file,
+``kit.vlt``).
+
+.. code-block:: sh
+
+   K=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+   verilator --binary --timing -j 4 --timescale 1ns/1ps +define+FUNCTIONAL \
+       --top-module kowari_dfe_tb -Mdir build/bench/obj -o sim \
+       kit.vlt tb/kowari_dfe_tb.sv rtl/*.v sg13g2_slgcp_1.v \
+       $K/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+       $K/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+   build/bench/obj/sim +test=workload +period_ns=7.2727
+
+``+seed=N`` changes the random choices and ``+case_dir=DIR`` reads the case
+files from another folder. The eleven runs take about 1.1 s of wall time
+together.
+
+Not checked
+===========
+
+- Scan shift and scan mode, which are held at 0.
+- The cycle at which hdr_ready rises after a drain or an INIT, and the cycle at
+  which ref_ready rises within a slot (only where each must be low is checked).
+- The halted checks after a ring overflow, whose moment the bench does not know.
+- out_sym of decision-only bursts, and EMPTY_SLOTS unless the case reads it.
+- Data outputs (out_sym, reg_rdata) for X, and scan_out.
+- Timing of the gate netlist: the bench drives and samples half a cycle apart
+  and is meant for zero-delay simulation.
+- Register handshakes with reg_req timing unrelated to clk_core.
+- The 6-lane variant.

@@ -1,0 +1,55 @@
+include = "signoff/kowari_dfe.limits.toml"
+design = "design.json"
+patience = 4
+
+[vars]
+rev = "a"
+
+[files]
+synth = "build/flow/synth/results/1_2_yosys.v"
+odb = "build/flow/$rev/results/6_final.odb"
+gds = "build/flow/$rev/results/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+reason = "the register request is asynchronous and enters through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_we", "reg_addr", "reg_wdata"]
+reason = "the host holds write enable, address and data from before the request until the acknowledge, and they are sampled only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_smp_n"]
+modes = ["func"]
+reason = "each reset asserts at once and is released through a reset synchronizer in every domain it reaches"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_wr.write_gray", "u_ring_rd.read_gray", "u_ring_wr.overflow"]
+reason = "Gray pointers of the ring and the level overflow flag cross through two-flop synchronizers"
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted in the layout flow"
