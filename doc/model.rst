@@ -22,10 +22,10 @@ file                             contents
 ``tests/cases/*.hex``            generated case files
 ================================ ===============================================
 
-The cases are written with ``python3 model/make_cases.py`` (about 7 s), which
-also prints the size and the convergence figures of every case. The self-check
-runs with ``python3 -m unittest discover -s model``. Every case uses a fixed
-seed, so the files are reproducible byte for byte.
+The cases are written with ``python3 model/make_cases.py`` (about 9 s), which
+also prints the size, the convergence figures and the saturation counts of
+every case. The self-check runs with ``python3 -m unittest discover -s model``.
+Every case uses a fixed seed, so the files are reproducible byte for byte.
 
 Model
 =====
@@ -43,7 +43,9 @@ and decisions that multiplied each tap in slot m - 2.
 
 The model checks the widths that the specification gives (x and q in 23 bits,
 e in 11, scaled errors in 19) and stops with an error if a value leaves its
-format, so a scene that overflows cannot produce a silent expectation.
+format, so a scene that overflows cannot produce a silent expectation. It also
+counts every y component clipped to [-512, 511] and every coefficient
+component clipped at write-back, by tap class, component and sign.
 
 ``KowariDfe`` holds what lives between bursts: the registers, the sticky
 STATUS bits, the pending INIT marks, BURST_COUNT, EMPTY_SLOTS and one set per
@@ -72,6 +74,10 @@ Each burst is built as the hub's receiver would see it:
   31 before the first symbol and one per symbol.
 - Complex Gaussian noise of 0.015 per component is added, and each component
   is rounded at unity 64 and clipped to int8.
+
+A burst may also bring its own outbound path, and it may be unshaped, with each
+symbol on its own even sample and nothing between. Only the saturation bursts
+use these.
 
 The step sizes are 128 for the feedforward and replica classes and 64 for
 feedback in most cases. Larger steps (255 in the feedforward class with 128
@@ -118,11 +124,13 @@ workload          9496    3072   six 512-symbol 8PSK bursts of two remotes back 
                                  preamble 192 on the first of each, then 64
 qpsk              3200     954   QPSK, L = 40, 64, 100, 160, 250, 333 and 7, preamble
                                  equal to L, shorter and 0, lengths changed during bursts
-training         15598    5120   one remote, 8PSK, preamble 255 in a 1024-symbol burst,
-                                 then four bursts of 1024 with preamble 32
-edges              756     138   L = 1, 2, 3 and 17, preamble longer than L, preamble 0,
-                                 BURST_LENGTH 0 and 0xFFF read back, then a burst that
-                                 shows the drain of the 17-symbol burst
+training         20417    6544   one remote, 8PSK, preamble 255 in a 1024-symbol burst,
+                                 then four bursts of 1024 with preamble 32, then four
+                                 faded remotes driven into coefficient saturation
+edges              950     186   L = 1, 2, 3 and 17, preamble longer than L, preamble 0,
+                                 BURST_LENGTH 0 and 0xFFF read back, a burst that
+                                 shows the drain of the 17-symbol burst, then an
+                                 overloaded burst that saturates y
 gaps              2516     736   GAP k = 1, 2 and 3 at n = 1, 2, 5, consecutive symbols and
                                  the last symbol, EMPTY_SLOTS, then SMP_PACE 1 with
                                  CHECK_MODE 1 on three quiet QPSK bursts (noise 0.004)
@@ -137,7 +145,7 @@ reset_smp         1645     409   sample-domain reset after 25 outputs of 128,
                                  kept, W1C, re-arm, exact bursts
 overflow           909     192   264 pairs blasted with no header, STATUS 0x0003, FLUSH,
                                  W1C, re-arm, an exact burst
-idle               1163     352   burst, WAIT_IDLE and 300 cycles, a burst of the same
+idle              1163     352   burst, WAIT_IDLE and 300 cycles, a burst of the same
                                  remote that depends on the last write-backs
 registers          508      72   reset values, all ones, zeros and two patterns through
                                  the field widths, read-only and unmapped addresses
@@ -146,8 +154,43 @@ registers          508      72   reset values, all ones, zeros and two patterns 
                                  and EMPTY_SLOTS after three bursts, EMPTY_SLOTS clear
 ===============  ======= ======= ==========================================================
 
-All eleven cases hold 12,861 burst symbols, against the budget of about
+All eleven cases hold 14,333 burst symbols, against the budget of about
 60,000.
+
+Saturation
+==========
+
+Normal bursts keep y and the coefficients well inside their formats, so two
+cases drive them to the limits on purpose. The generator stops if any count
+below is zero. Only complete, exactly checked bursts are counted, and the
+later symbols of each burst use the clipped values, so every kind reaches
+out_sym.
+
+- ``edges`` ends with a 48-symbol burst of remote 5 at three times full scale
+  under an outbound carrier of 0.9, which clips 88 sample components. The step
+  sizes are 0, so the set trained at the normal level meets every symbol, and
+  x and q pass 2.0 in both signs.
+- ``training`` ends with four faded remotes (14 to 17, inbound gain 0.15) on an
+  unshaped outbound carrier, in three preamble-only stages. In each stage one
+  class adapts at step size 255 while the other is held at 0, and the carrier
+  level changes by a factor of 3.6 between stages, so the adapting class must pass 2.0 to
+  match the held one. The replica tap a10 first learns 1.8 through the cursor.
+  With the carrier at 0.5 and one symbol earlier, feedforward tap 14 then
+  grows toward 3.6, and at 1.8 again a10 grows toward 3.6 through tap 14. The
+  first carrier's phase (0, 90, 180 or -90 degrees) sets the direction, so
+  tap 14 (sample lane 1) and a10 (replica lane 1) saturate in both signs of I
+  and Q. These sets are not used again.
+
+========  ====================  ====================  ====================
+case      y                     sample lanes          symbol lanes
+          I+ / I- / Q+ / Q-     I+ / I- / Q+ / Q-     I+ / I- / Q+ / Q-
+========  ====================  ====================  ====================
+edges     6 / 6 / 7 / 8         none                  none
+training  57 / 65 / 75 / 71     63 / 55 / 55 / 61     52 / 55 / 36 / 55
+========  ====================  ====================  ====================
+
+No other case saturates. Steps of 255 in every class at once saturate y but not
+the taps, because the error stays bounded and the taps only wander.
 
 Convergence
 ===========
@@ -161,8 +204,8 @@ case             decision errors     largest abs b1
 ===============  =================== ==============
 workload         0 of 2432           955
 qpsk             0 of 770            750
-training         0 of 4737           1404
-edges            1 of 52             786
+training         0 of 4737           3451
+edges            1 of 52             800
 gaps             0 of 464            325
 back_to_back     0 of 320            946
 reset_core       0 of 112            958
@@ -174,8 +217,9 @@ registers        0 of 36             435
 
 The one error in ``edges`` is in a 17-symbol burst with no preamble, straight
 after INIT, which is part of the edge being tested. In ``training``, b1 stays
-between 1274 and 1404 (0.08 of unity) over the five bursts. Ten samples of
-that case are clipped.
+between 1274 and 1404 (0.08 of unity) over the five bursts of remote 11, and
+ten of their samples are clipped. The faded remotes reach 3451, because their
+feedback class still adapts on the large errors of the saturation stages.
 
 Readings of the specification
 =============================

@@ -1,4 +1,5 @@
-from dataclasses import dataclass
+from collections import Counter
+from dataclasses import dataclass, field
 
 # SYMBOL POINTS AND FORMATS
 PSK_POINTS = (
@@ -177,6 +178,7 @@ class SymbolResult:
     decision: int
     used: int      # dh[n], the preamble symbol or the decision
     error: tuple
+    y_saturated: tuple = (False, False)
 
 
 @dataclass
@@ -186,6 +188,7 @@ class BurstResult:
     taps_at_drain: Taps   # the set the first drain slot reads
     b1_peak: int
     empty_slots: int
+    saturations: Counter = field(default_factory=Counter)  # (class, component, sign) of clipped write-backs
 
     @property
     def outputs(self):
@@ -204,6 +207,7 @@ class BurstArithmetic:
         self.samples = [sample for word in pairs for sample in unpack_pair(word)]
         self.references = list(references)
         self.used = []
+        self.saturations = Counter()
         preamble_count = min(config.preamble_length, length)
         self.preamble = preamble_symbols(config.preamble_seed, preamble_count, config.mod_8psk)
 
@@ -270,6 +274,7 @@ class BurstArithmetic:
             raise OverflowError(f"x + jq = {x} + j{q} leaves {PARTIAL_SUM_BITS} bits")
 
         y = (saturate(x >> 2, Y_BITS), saturate(q >> 2, Y_BITS))
+        y_saturated = (y[0] != x >> 2, y[1] != q >> 2)
         decision = slice_8psk(x, q) if config.mod_8psk else slice_qpsk(x, q)
         used = self.preamble[n] if n < len(self.preamble) else decision
         self.used.append(used)
@@ -277,7 +282,7 @@ class BurstArithmetic:
         error = (pi - y[0], pq - y[1])
         if not (fits(error[0], ERROR_BITS) and fits(error[1], ERROR_BITS)):
             raise OverflowError(f"error {error} leaves {ERROR_BITS} bits")
-        return SymbolResult(y, decision, used, error)
+        return SymbolResult(y, decision, used, error, y_saturated)
 
     def scaled_errors(self, error):
         ei, eq = error
@@ -299,17 +304,26 @@ class BurstArithmetic:
             si, sq = self.sample(2 * n + CURSOR_TAP - j)
             ui = (ei * si + eq * sq + (1 << 12)) >> 13
             uq = (eq * si - ei * sq + (1 << 12)) >> 13
-            taps.feedforward[j] = add_saturated(taps.feedforward[j], (ui, uq))
+            taps.feedforward[j] = self.add_counted("feedforward", taps.feedforward[j], (ui, uq))
 
         # replica
         for j in range(REPLICA_TAPS):
-            taps.replica[j] = add_saturated(taps.replica[j], symbol_update(eps_replica, self.reference(n - j)))
+            update = symbol_update(eps_replica, self.reference(n - j))
+            taps.replica[j] = self.add_counted("replica", taps.replica[j], update)
 
         # feedback, none for an empty decision entry
         for j in range(1, FEEDBACK_TAPS + 1):
             code = self.decision(n - j)
             if code is not None:
-                taps.feedback[j - 1] = add_saturated(taps.feedback[j - 1], symbol_update(eps_feedback, code))
+                update = symbol_update(eps_feedback, code)
+                taps.feedback[j - 1] = self.add_counted("feedback", taps.feedback[j - 1], update)
+
+    def add_counted(self, tap_class, coefficient, update):
+        result = add_saturated(coefficient, update)
+        for component, total, kept in zip("IQ", (coefficient[0] + update[0], coefficient[1] + update[1]), result):
+            if total != kept:
+                self.saturations[tap_class, component, 1 if total > 0 else -1] += 1
+        return result
 
 
 def symbol_update(eps, code):
@@ -360,7 +374,7 @@ def run_burst(taps, config, pairs, references, gaps=None):
         if m >= 2 and pending[m - 2] is not None:
             arithmetic.apply_update(current, *pending[m - 2])
 
-    return BurstResult(symbols, current, taps_at_drain, b1_peak, sum(gaps.values()))
+    return BurstResult(symbols, current, taps_at_drain, b1_peak, sum(gaps.values()), arithmetic.saturations)
 
 
 # BLOCK

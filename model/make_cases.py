@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import random
 import sys
+from collections import Counter
 
 from kowari_model import (
     ARM, BURST_COUNT, BURST_LENGTH, CONTROL, CORE_RESET, EMPTY_SLOTS, ID, INIT, MU_FEEDBACK, MU_FF, MU_REPLICA,
@@ -64,10 +66,24 @@ REMOTE_PATHS = (
     Path(0.95, 0.1, {0: 1.0, 1: echo(0.15, 45), 4: echo(0.1, -120)}),
     Path(1.0, 0.4, {-1: echo(0.1, 40), 0: 1.0, 2: echo(0.25, -70), 5: echo(0.12, 120)}),
 )
+OVERLOADED_PATH = Path(3.0, REMOTE_PATHS[0].phase, REMOTE_PATHS[0].echoes)
+STRONG_OUTBOUND = Path(0.9, HUB_OUTBOUND.phase, HUB_OUTBOUND.echoes, delay=HUB_OUTBOUND.delay)
+FADED_PATH = Path(0.15, 0.0)
+FADED_REMOTES = {14: 0, 15: 90, 16: 180, 17: -90}  # remote and direction of its saturated taps, degrees
 NOISE = 0.015
 QUIET_NOISE = 0.004
 PHASE_JITTER = 0.03
 GAP_TRIALS = 6
+
+# Stages of the faded remotes: MU_FF, MU_REPLICA, burst length, outbound gain and delay. The class at
+# step size 0 holds its taps and the other must match them through a carrier whose level has changed
+# by a factor of 3.6, so it ends past 2.0. A delay of 9 moves the drive from the cursor to tap 14, which
+# starts at zero, and the phase of the first stage's carrier sets the direction in which a remote saturates.
+DRIVE_STAGES = (
+    (0, 255, 100, 1.8, 10),
+    (255, 0, 192, 0.5, 9),
+    (0, 255, 64, 1.8, 9),
+)
 
 
 class Script:
@@ -87,6 +103,7 @@ class Script:
         self.last = None
         self.trials = {}
         self.stats = []
+        self.saturations = Counter()
 
     def add(self, op, a=0, b=0, c=0):
         self.records.append((op, a, b, c))
@@ -174,10 +191,11 @@ class Script:
         self.add(END)
 
     # bursts
-    def burst(self, remote, path, gaps=None, cut_after=None, decision_only=False, noise=None):
+    def burst(self, remote, path, gaps=None, cut_after=None, decision_only=False, noise=None,
+              interference=None, shaped=True):
         gaps = dict(gaps or {})
         config = self.block.captured_config()
-        burst = self.scene.burst(config, path, PHASE_JITTER, noise)
+        burst = self.scene.burst(config, path, PHASE_JITTER, noise, interference, shaped)
         if decision_only:
             result = self.unchecked_burst(remote, config, burst)
             expected = [(output, symbol) for (output, _), symbol in zip(result.outputs, burst.symbols)]
@@ -202,6 +220,8 @@ class Script:
         self.outputs += len(expected)
         self.symbols += len(expected)
         self.record_stats(remote, config, burst, result)
+        if not decision_only and cut_after is None:
+            self.count_saturations(result)
         return result
 
     def unchecked_burst(self, remote, config, burst):
@@ -247,6 +267,23 @@ class Script:
         if not self.rerun_last(gaps={}):
             raise RuntimeError(f"{self.name}: outputs do not depend on the empty slots")
 
+    def count_saturations(self, result):
+        for symbol in result.symbols:
+            for component, saturated, value in zip("IQ", symbol.y_saturated, symbol.y):
+                if saturated:
+                    self.saturations["y", component, 1 if value > 0 else -1] += 1
+        for (tap_class, component, sign), count in result.saturations.items():
+            lane = "sample" if tap_class == "feedforward" else "symbol"
+            self.saturations[lane, component, sign] += count
+
+    def require_saturations(self, *kinds):
+        """Every named kind must have saturated in both signs of I and Q."""
+        for kind in kinds:
+            for component in "IQ":
+                for sign in (1, -1):
+                    if not self.saturations[kind, component, sign]:
+                        raise RuntimeError(f"{self.name}: no {kind} saturation of {component}{'+-'[sign < 0]}")
+
     def record_stats(self, remote, config, burst, result):
         decided = [(s.decision, sent) for s, sent in zip(result.symbols, burst.symbols)][config.preamble_length:]
         self.stats.append({
@@ -279,6 +316,14 @@ class Script:
         rate = f"{wrong}/{decided}" if decided else "-"
         return (f"{self.name:13s} records {len(self.records):6d}  bursts {len(self.stats):3d}  symbols {self.symbols:5d}"
                 f"  decision errors after preamble {rate:>10s}  max |b1| {b1:5d}  clipped {clipped}")
+
+    def saturation_summary(self):
+        fields = []
+        for kind in ("y", "sample", "symbol"):
+            counts = " ".join(f"{component}{'+-'[sign < 0]} {self.saturations[kind, component, sign]}"
+                              for component in "IQ" for sign in (1, -1))
+            fields.append(f"{kind} {counts}")
+        return "    saturations: " + ",  ".join(fields)
 
 
 # CASES
@@ -315,13 +360,22 @@ def training():
     script = Script("training", 103)
     remote = 11
     path = REMOTE_PATHS[3]
-    script.start([remote], mod_8psk=1, mu_ff=128, mu_replica=128, mu_feedback=64,
+    script.start([remote, *FADED_REMOTES], mod_8psk=1, mu_ff=128, mu_replica=128, mu_feedback=64,
                  length=1024, preamble_length=255, preamble_seed=0x5A3C)
     script.burst(remote, path)
     script.wait_into_burst(1)
     script.configure(preamble_length=32, mu_ff=96, mu_replica=96, mu_feedback=48)
     for _ in range(4):
         script.burst(remote, path)
+
+    # faded remotes, feedforward and replica classes driven in turn into saturation
+    for stage, (mu_ff, mu_replica, length, gain, delay) in enumerate(DRIVE_STAGES):
+        script.wait_into_burst(1)
+        script.configure(mu_ff=mu_ff, mu_replica=mu_replica, length=length, preamble_length=length)
+        for faded, direction in FADED_REMOTES.items():
+            phase = 0.0 if stage else math.radians(direction)
+            script.burst(faded, FADED_PATH, interference=Path(gain, phase, delay=delay), shaped=False)
+    script.require_saturations("y", "sample", "symbol")
     script.end()
     return script
 
@@ -352,6 +406,12 @@ def edges():
     # every update of the short bursts, the drain's included, shows in the next one
     script.burst(5, path)
     script.require_start_matters(last_of_remote.taps_at_drain, "the drain write-backs of the 17-symbol burst")
+
+    # overloaded input on the trained set, held with step sizes 0, so x and q pass 2.0
+    script.wait_into_burst(1)
+    script.configure(length=48, preamble_length=48, mu_ff=0, mu_replica=0, mu_feedback=0)
+    script.burst(5, OVERLOADED_PATH, interference=STRONG_OUTBOUND)
+    script.require_saturations("y")
     script.end()
     return script
 
@@ -620,6 +680,7 @@ def main():
         script.write_file(arguments.out)
         total += script.symbols
         print(script.summary())
+        print(script.saturation_summary())
         for stats in script.stats:
             print("    remote {remote:2d} {mod} L {length:4d} preamble {preamble:3d}  wrong {wrong:3d}/{decided:4d}"
                   "  |b1| {b1:5d}  clipped {clipped}".format(**stats))

@@ -7,6 +7,7 @@ from kowari_model import LEADING_SAMPLES, PROLOGUE_PAIRS, PROLOGUE_REFERENCES, p
 
 SAMPLE_UNITY = 64
 PULSE_HALF_SPAN = 4  # half-symbol samples either side of the peak
+UNSHAPED = {0: 1.0}  # each symbol on its own even sample only
 
 
 def point(code):
@@ -73,16 +74,18 @@ class Scene:
     def data_symbol(self, mod_8psk):
         return self.random.randrange(8) if mod_8psk else self.random.choice((1, 3, 5, 7))
 
-    def burst(self, config, path, phase_jitter=0.0, noise=None):
+    def burst(self, config, path, phase_jitter=0.0, noise=None, interference=None, shaped=True):
         noise = self.noise if noise is None else noise
+        interference = interference or self.interference
+        pulse = self.pulse if shaped else UNSHAPED
         length = config.length
         preamble = preamble_symbols(config.preamble_seed, min(config.preamble_length, length), config.mod_8psk)
         symbols = preamble + [self.data_symbol(config.mod_8psk) for _ in range(length - len(preamble))]
 
-        # every phase shift here is the remote's own, the outbound path stays fixed
+        # the phase jitter is the remote's own and never turns the outbound path
         phase_offset = self.random.uniform(-phase_jitter, phase_jitter)
-        inbound = path.response(self.pulse, phase_offset)
-        outbound = self.interference.response(self.pulse)
+        inbound = path.response(pulse, phase_offset)
+        outbound = interference.response(pulse)
 
         first_sample = -LEADING_SAMPLES
         last_sample = 2 * (length + PROLOGUE_PAIRS // 2) - 1

@@ -2,7 +2,7 @@ import unittest
 
 from kowari_model import (
     ARM, BURST_LENGTH, CONTROL, INIT, PREAMBLE_SEED, PSK_POINTS, STATUS, BurstConfig, KowariDfe, Taps,
-    add_saturated, pack_output, preamble_symbols, rot, run_burst, slice_8psk, slice_qpsk,
+    add_saturated, pack_output, pack_pair, preamble_symbols, rot, run_burst, slice_8psk, slice_qpsk,
 )
 from scene import Path, Scene, echo
 
@@ -79,6 +79,27 @@ class Formats(unittest.TestCase):
     def test_output_packing(self):
         self.assertEqual(pack_output((-1, 1)), (1 << 10) | 0x3FF)
         self.assertEqual(pack_output((-512, 511)), (511 << 10) | 0x200)
+
+    def test_saturations_are_counted(self):
+        # one symbol: the cursor gives -2.0 on the sample and a0 adds -(a0 >>> 4) on code 0
+        setting = config(1, 1, mu=(0, 255, 0), seed=0x1238)
+        pairs = [pack_pair((-128, 0), (-128, 0))] * 13
+        references = [0] * 32
+        taps = Taps.initial()
+
+        # x = -4 and the update of -512 takes a0 past -2.0
+        taps.replica[0] = (-32700, 0)
+        result = run_burst(taps, setting, pairs, references)
+        self.assertEqual(result.symbols[0].y_saturated, (False, False))
+        self.assertEqual(result.saturations, {("replica", "I", -1): 1})
+        self.assertEqual(result.taps.replica[0], (-32768, 0))
+
+        # x = -4091, so y clips to -512 and no coefficient saturates
+        taps.replica[0] = (32700, 0)
+        result = run_burst(taps, setting, pairs, references)
+        self.assertEqual(result.symbols[0].y, (-512, 0))
+        self.assertEqual(result.symbols[0].y_saturated, (True, False))
+        self.assertEqual(result.saturations, {})
 
 
 class Adaptation(unittest.TestCase):
