@@ -5,32 +5,36 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below came with a failing case worked
 through the plan, and each was fixed in the plan before the specification was
-written. Rows R12 and R13 were found while the specification was written, and
-are recorded in the same form. A high finding has a bench run or a layout run that covers it.
+written. Rows R12 and R13 were found while the specification was written. Rows
+R14 to R18 come from the review of the six-lane schedule, which the lane count
+chosen at the first synthesis called for. That schedule was worked through
+cycle by cycle before its RTL was written. A high finding has a bench run or a
+layout run that covers it.
 
 ===== ======================================== ======== ========================================== ==============================
 id    failing case                             severity fix                                        covered by
 ===== ======================================== ======== ========================================== ==============================
 R1    Burst edges lack data. At n = 0 every    high     Cursor at tap 12. A burst takes L + 12     bench run ``edges``; first and
-      replica tap sees fill, so the carrier             pairs and L + 31 references, loaded by a   last symbols of bursts of 1, 2,
-      reaches the slicer uncancelled, and the           prologue with no output or update. The     3 and 17 symbols against the
-      last six symbols are never output.                decision line carries valid bits.          model
+      replica tap sees fill, so the carrier             pairs and L + 31 references, loaded by a   last symbols of bursts of 1,
+      reaches the slicer uncancelled, and the           prologue with no output or update. The     2, 3 and 17 symbols against
+      last six symbols are never output.                decision line carries valid bits.          the model
 R2    An empty slot inside a burst misaligns   high     Every slot from burst start to drain end   bench run ``gaps``: reference
       the two-slot delayed update: the                  reads and writes back. An empty slot has   gaps of 1 to 3 slots compared
       regressor is one symbol old, or the               zero error and shifts nothing, and the     exactly; sample starvation
       update lands 30 cycles after its read             regressor offset follows the shifts since  compared by decision
       (limit 24).                                       its slot.
-R3    b1 had the opposite sign to b2..b16 and  medium   One sign for all replica and feedback      bench run ``training``: long
-      to its own update, so it grew by                  taps (subtracted); their classes update    decision-directed run, b1
-      (1 + mu_b) each symbol.                           with the negated scaled error.             bounded in the model
-R4    Coefficient initialization had no port   medium   Marked sets are written between bursts;    bench run ``back_to_back``
-      A cycle during back-to-back bursts.               the next header waits for them (R12).
+R3    b1 had the opposite sign to b2..b16 and  medium   One sign for all replica and feedback taps bench run ``training``: long
+      to its own update, so it grew by (1 +             (subtracted); their classes update with    decision-directed run, b1
+      mu_b) each symbol.                                the negated scaled error.                  bounded in the model
+R4    Coefficient initialization had no port A medium   Marked sets are written between bursts;    bench run ``back_to_back``
+      cycle during back-to-back bursts.                 the next header waits for them (R12).
 R5    A reset or an overflow loses burst       high     Either reset or an overflow halts the      bench runs ``reset_core``,
       framing for good.                                 block until software re-arms it; power-on  ``reset_smp`` and ``overflow``
                                                         leaves it halted.
 R6    An asynchronous reset can cut a bank     medium   Bank control flops take a reset that       bench runs ``reset_core`` and
       write in half.                                    asserts on a clk_core edge; lane clock     ``reset_smp``: the next burst
-                                                        gates stay open during reset.              of an untouched remote is exact
+                                                        gates stay open during reset.              of an untouched remote is
+                                                                                                   exact
 R7    Gating the lane clocks after the drain   medium   Clock gates stay enabled until the last    bench run ``idle``
       cut off the last write-backs.                     port A write.
 R8    40 um halos on every side push revision  high     40 um halo on the pin edge only, 10 um     floorplan check in CI;
@@ -39,21 +43,43 @@ R8    40 um halos on every side push revision  high     40 um halo on the pin ed
 R9    Revision B's notch floor lay on an       medium   East column top at least 40 um below the   revision B floorplan and pin
       SRAM's back edge.                                 revision B floor.                          check
 R10   The first outline was about 20% small,   medium   Count logic cells at both lane counts at   first synthesis record in
-      and the lane choice was a coin toss.              the first synthesis; size the outline      runs/
-                                                        from the synthesized area plus 20%.
+      and the lane choice was a coin toss.              the first synthesis; size the outline from runs/
+                                                        the synthesized area plus 20%.
 R11   The direct-form 8PSK slicer step misses  medium   The b1 share of each boundary test is      placed timing of the slicer
       the one-cycle step (about 8.2 ns).                computed ahead; the step is a carry-save   step at slow
                                                         sum with one carry chain per test.
 R12   Initializing in the free port A cycles   medium   Sets are marked in a 32-bit register and   bench run ``back_to_back``
-      of a burst's first two slots needed              written between bursts, lowest remote
-      a per-cycle arbiter, and a one-deep               first; writes to INIT are acknowledged
-      request register deadlocked the                   at once.
-      register port: a second INIT while
-      halted waited for an ARM that could
-      not be written.
-R13   A bench cannot predict whether a slot    medium   The outputs depend on the slot pattern     bench run ``gaps``
-      finds the ring empty, because samples             by design. Exact runs make empty slots
-      cross an asynchronous boundary, so exact          by holding back references, which is
+      of a burst's first two slots needed a             written between bursts, lowest remote
+      per-cycle arbiter, and a one-deep                 first; writes to INIT are acknowledged at
+      request register deadlocked the register          once.
+      port: a second INIT while halted waited
+      for an ARM that could not be written.
+R13   A bench cannot predict whether a slot    medium   The outputs depend on the slot pattern by  bench run ``gaps``
+      finds the ring empty, because samples             design. Exact runs make empty slots by
+      cross an asynchronous boundary, so exact          holding back references, which is
       comparison of sample-starved bursts is            deterministic in the core clock; sample
       impossible.                                       starvation is checked by decision.
+R14   Six lanes at 117.5 MHz give 9.79 Msym/s  high     The requirements accept six lanes with the signoff/pending rows for the
+      and 12 cycles per symbol, while the               clock scaled. The limits that assume nine  clock period and the
+      locked limits hold the nine-lane period           lanes stay listed as misstated.            throughput goal
+      (7.2727 ns) and 8 cycles.
+R15   A two-slot delay at 12-cycle slots       high     One-slot delay: the read of tap k in slot  bench runs ``workload`` and
+      writes tap k back 30 cycles after the             n+1 is written back with e[n] at T+22+k,   ``gaps`` against the model
+      read whose error it applies (limit 24).           22 cycles after the read of slot n. Three
+                                                        stages go: the combiner's input register,
+                                                        the error's own stage and the lanes' error
+                                                        register.
+R16   With one drain slot, gating the lane     medium   Clock gates stay enabled until the last    bench run ``idle``
+      clocks at the end of that slot loses the          port A write, 22 cycles after the drain
+      write-backs of taps 2 to 11 (at T+12 to           slot starts.
+      T+21 of the drain slot).
+R17   The update of tap k starts at T+19+k,    medium   The regressor offset counts the live       bench run ``gaps`` with gaps
+      after slot n+2 has begun for k >= 5, so           shifts up to the product's cycle (0, 1 or  of one slot
+      an offset taken at slot n+1 alone picks           2 slots), and each segment keeps two extra
+      the wrong regressor when slot n+2 is              slots of history.
+      live.
+R18   dh[n] is registered at T+18, six cycles  medium   The decision line shifts at the start of   bench runs ``training`` and
+      into slot n+1, so shifting it in then             each live slot with dh of the symbol two   ``workload`` (feedback taps
+      would move the feedback regressor under           before. The b1 term carries dh[n] itself.  against the model)
+      lane 3's reads at cycles 0 to 5.
 ===== ======================================== ======== ========================================== ==============================

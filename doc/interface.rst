@@ -12,7 +12,7 @@ Ports
 ================== ===== ===== ========== ====================================
 port               dir   width clock      function
 ================== ===== ===== ========== ====================================
-clk_core           in    1                core clock, 137.5 MHz
+clk_core           in    1                core clock, 117.5 MHz
 clk_smp            in    1                sample clock, 40 MHz
 rst_core_n         in    1     async      core reset, active low
 rst_smp_n          in    1     async      sample-domain reset, active low
@@ -72,7 +72,7 @@ Outputs
 -------
 
 out_valid is high for one cycle for each symbol, with out_sym and out_dec.
-Successive outputs of one burst are at least 8 cycles apart, and exactly 8
+Successive outputs of one burst are at least 12 cycles apart, and exactly 12
 apart when no slot is empty. out_sym and out_dec hold their last values between
 pulses.
 
@@ -97,7 +97,7 @@ Registers
 ===== =================== ====== ======== =====================================
 addr  name                access reset    fields
 ===== =================== ====== ======== =====================================
-0x00  ID                  RO     0xDF09   0xDF00 plus the lane count
+0x00  ID                  RO     0xDF06   0xDF00 plus the lane count
 0x01  CONTROL             RW     0x0000   [0] MOD: 0 QPSK, 1 8PSK
 0x02  ARM                 WO              writing 1 to [0] re-arms the block
 0x03  INIT                WO              [4:0] remote whose set is marked for

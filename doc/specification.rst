@@ -10,8 +10,19 @@ Doppler-corrected, and equalizes the inbound burst with a feedforward and a
 feedback filter. All 72 taps adapt by LMS once per symbol, and each of 32
 remote terminals has its own coefficient set, chosen by the burst header.
 
-The block runs at 137.5 MHz and gives one symbol every 8 cycles (17.19
+The block is built with six lanes: two sample lanes and four symbol lanes of
+12 taps each. It runs at 117.5 MHz and gives one symbol every 12 cycles (9.79
 Msym/s). It is built in IHP SG13G2 as one flat level, ``kowari_dfe``.
+
+Lane count
+----------
+
+The lane count sets the size. The first synthesis of the RTL, which takes
+either count, gave 71,201 logic cells at nine lanes (the planned 137.5 MHz,
+8-cycle arrangement) and about 55,000 at six, against an estimate of 31,000.
+Six lanes is the nearer, so it is built, with 512-word banks and the clock and
+I/O delays scaled to 117.5 MHz. The symbol rate is the core clock times the
+lane count divided by 72.
 
 Equalizer
 =========
@@ -72,7 +83,7 @@ value            bits    unity        notes
 sample s         8 + 8   64           I and Q of one half-symbol sample
 coefficient      16 + 16 16384        c, a and b alike, saturating
 lane sum         full    see below    exact, no rounding inside a lane
-partial sum S    23 + 23 1024         after alignment and the nine-input sum
+partial sum S    23 + 23 1024         after alignment and the six-input sum
 x + jq           23 + 23 1024         S minus the b1 term
 y (out_sym)      10 + 10 256          (x, q) >>> 2, saturated to [-512, 511]
 error e          11 + 11 256          p(dh) - y
@@ -102,13 +113,26 @@ Filter arithmetic
 - Feedforward product: c s = (cI sI - cQ sQ) + j(cI sQ + cQ sI), exact.
 - Replica and feedback products: rot(a, r) and rot(b, dh). An empty decision
   entry (the decision line starts each burst empty) contributes zero.
-- Each lane sums its eight products exactly. A sample lane's sum is divided by
+- Each lane sums its twelve products exactly. A sample lane's sum is divided by
   1024 (``>>> 10``) and a symbol lane's by 16 (``>>> 4``) as it enters the
   combiner, which brings both to unity 1024.
 - S is the sum of the three sample lane terms less the six symbol lane terms.
-  Feedback lane 4 leaves out its tap 0, which is b1.
+  Symbol lane 2 leaves out its tap 8, which is b1.
 - The b1 term is B = rot(b1, dh[n-1]) >>> 4, zero when dh[n-1] is empty, and
   x + jq = S - B.
+
+The taps are spread over the lanes in order:
+
+============= ===================== =====================
+lane          taps 0 to 7           taps 8 to 11
+============= ===================== =====================
+sample 0      c0 to c7              c8 to c11
+sample 1      c12 to c19            c20 to c23
+symbol 0      a0 to a7              a8 to a11
+symbol 1      a12 to a19            a20 to a23
+symbol 2      a24 to a31            b1 to b4
+symbol 3      b5 to b12             b13 to b16
+============= ===================== =====================
 
 Slicer
 ------
@@ -164,8 +188,8 @@ and L + 31 reference symbols and gives exactly L outputs.
   which the aligner holds, and one per symbol.
 - A prologue loads P[-6] to P[5] and r[-31] to r[-1] at up to one each per cycle,
   with no output and no update.
-- Slots follow, one per symbol, each taking one pair and one reference. Two
-  drain slots end every burst.
+- Slots follow, one per symbol, each taking one pair and one reference. One
+  drain slot ends every burst.
 
 The sample stream itself carries no framing. The ring simply holds pairs in
 arrival order, and each burst takes the next L + 12 of them. Nothing of one
@@ -179,71 +203,84 @@ effect from the next header.
 Schedule
 ========
 
-The lanes run a fixed cadence of 8-cycle slots from a burst's first slot to the
-end of its drain. A slot is live when, in its cycle 0, the ring holds the next
-sample pair and the reference holding register is full; otherwise it is empty.
-A live slot takes the pair and the reference. An empty slot has no output and
-zero error, and it shifts no delay line. Decisions, the b1 term and the
-decision line advance on live slots only.
+The lanes run a fixed cadence of 12-cycle slots from a burst's first slot to
+the end of its drain. A slot is live when, in its cycle 0, the ring holds the
+next sample pair and the reference holding register is full; otherwise it is
+empty. A live slot takes the pair and the reference. An empty slot has no
+output and zero error, and it shifts no delay line. Decisions, the b1 term and
+the decision line advance on live slots only.
 
-Every slot, live or empty, reads taps 0 to 7 of the current remote in cycles 0
-to 7 from port B of each lane's bank. The update is delayed LMS with a delay of
-two slots. The read of tap k in slot m serves twice: its value multiplies the
-regressor of slot m, and the same value with the update of slot m-2 applied is
-written back through port A six cycles later. So the coefficients seen by slot
-m+1 are those of slot m plus the update of slot m-2. An empty slot m-2 (or none,
-in the first two slots of a burst) gives no update, and the write-back is then
+Every slot, live or empty, reads taps 0 to 11 of the current remote in cycles 0
+to 11 from port B of each lane's bank. The update is delayed LMS with a delay of
+one slot. The read of tap k in slot m serves twice: its value multiplies the
+regressor of slot m, and the same value with the update of slot m-1 applied is
+written back through port A ten cycles later. So the coefficients seen by slot
+m+1 are those of slot m plus the update of slot m-1. An empty slot m-1 (or none,
+in the first slot of a burst) gives no update, and the write-back is then
 skipped.
 
 Note that the outputs therefore depend on where empty slots fall. A burst with
 no empty slot gives the same result however its inputs are timed.
 
-The next read of tap k comes eight cycles after the previous one, so every read
-sees every earlier write, and no cycle reads and writes one address. Counting
-from T = 8n, the first read of slot n:
+The next read of tap k comes twelve cycles after the previous one, so every
+read sees every earlier write, and no cycle reads and writes one address.
+Counting from T = 12n, the first read of slot n:
 
 ========== ===================================================================
 edge       event
 ========== ===================================================================
-T+k        tap k read latched by the bank (k = 0..7)
-T+8        last read data captured next to the macro pins
-T+9        operand at the product
-T+11       product of tap 7 (two stages)
-T+12       lane sum complete
-T+13       lane sums registered at the combiner
-T+14       final partial sum S (nine-input sum, one stage)
-T+15       slicer step: S minus the b1 term, slice, d[n] and y[n] registered
-T+16       error e[n]
-T+17       scaled errors, one per class
-T+18       scaled error registered at each lane
-T+16..T+20 slot n+2 reads tap 0 at T+16, update product of tap 0 at T+20
-T+22+k     write-back of tap k, six cycles after its read in slot n+2
+T+k        tap k read latched by the bank (k = 0..11)
+T+12       last read data captured next to the macro pins
+T+13       operand at the product
+T+15       product of tap 11 (two stages)
+T+16       lane sum complete, registered in the lane
+T+17       final partial sum S: the six aligned lane sums added at the
+           combiner in one stage
+T+18       slicer step: S minus the b1 term, slice, d[n] and y[n] registered
+T+19       error e[n] and its three scaled forms, registered at the combiner
+T+12+k     slot n+1 reads tap k, and the value is held for the update
+T+19+k     update product of tap k starts, from the combiner's scaled error
+T+21+k     update product registered (two stages)
+T+22+k     write-back of tap k, ten cycles after its read in slot n+1
 ========== ===================================================================
 
 A coefficient is written back 22 cycles after the read whose error it applies,
 against the bound of 24. The slack is one cycle on the order of a write and the
-next read, and two on the bound.
+next read, and two on the bound. Against the nine-lane chain, three stages are
+gone: the lane sums enter the combiner's sum without a register of their own,
+the error and its scaling share a stage, and the scaled error reaches the update
+products without a register at each lane. The two hops across the spine then
+carry logic at both ends, which the 8.51 ns period allows.
 
 The slicer step is one cycle, from the registered partial sum S through the b1
 term and the subtraction to the registered decision, because d[n] enters the b1
-term of symbol n+1. The b1 coefficient is read in cycle 0 of the slot and
-dh[n-1] is ready eight cycles before the step, so B and its share of each
-8PSK boundary test are computed ahead. The step then adds the partial sum and
-the precomputed shares as a carry-save sum with one carry chain per test.
+term of symbol n+1. The b1 coefficient is read in cycle 8 of the slot and
+dh[n-1] is ready six cycles before that, so B and its share of each 8PSK
+boundary test are computed ahead. The step then adds the partial sum and the
+precomputed shares as a carry-save sum with one carry chain per test.
 
 Throughput
 ----------
 
-With no empty slots a burst gives one output every 8 cycles. The time between
-bursts is the prologue (at least 31 cycles) and the drain (two slots and the
-last write-backs, 30 cycles).
+With no empty slots a burst gives one output every 12 cycles. The time between
+bursts is the prologue (at least 31 cycles) and the drain (one slot and the
+last write-backs, 34 cycles).
+
+Nine lanes
+----------
+
+The RTL also elaborates the planned nine-lane arrangement (``LANES`` = 9):
+eight taps a lane in 8-cycle slots, 256-word banks, a two-slot delay with the
+write-back six cycles after its read, and registers at both ends of each spine
+hop. It is kept for sizing. It passed the bench before the lane count was
+chosen, and it is not part of the built design.
 
 Coefficient initialization
 ==========================
 
 Banks hold random data at power-up. Writing a remote number to ``INIT`` marks
 that remote's set for initialization. A marked set is written through port A in
-8 cycles: feedforward tap 12 (sample lane 1, tap 4) to 16384 + j0 and every
+12 cycles: feedforward tap 12 (sample lane 1, tap 0) to 16384 + j0 and every
 other tap to zero. Marked sets are written one after another, lowest remote
 first, whenever the block is armed and no burst is in flight. A header is not
 accepted while any set is marked, so an initialization requested during a burst
@@ -271,18 +308,20 @@ is exact.
 Memories
 ========
 
-Ten ``RM_IHPSG13_2P_256x32_c2_bm_bist`` two-port SRAMs (702.83 um x 136.97 um,
-signal pins on the bottom edge, supply pins on Metal4), each behind
-``dfe_sram_2p``:
+Seven two-port SRAMs, each behind ``dfe_sram_2p``:
 
-- Receive ring: port A written on clk_smp, port B read on clk_core, 256 pairs.
-  Its Gray pointers cross through ``dfe_sync``.
-- One coefficient bank per lane: address {remote[4:0], tap[2:0]}, word
-  {Q[15:0], I[15:0]}. Port B reads and port A writes, both on clk_core.
+- Receive ring: ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (702.83 um x 136.97 um).
+  Port A is written on clk_smp and port B read on clk_core, 256 pairs. Its Gray
+  pointers cross through ``dfe_sync``.
+- One coefficient bank per lane: ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+  (685.49 um x 219.77 um), address {remote[4:0], tap[3:0]} with taps 12 to 15
+  unused, word {Q[15:0], I[15:0]}. Port B reads and port A writes, both on
+  clk_core.
 
+Both have their signal pins on the bottom edge and supply pins on Metal4.
 A_DLY and B_DLY are tied to 1 and the BIST pins are tied off. Read data goes
-straight into a register next to the pins (access 5.3 ns at the slow corner, so
-nothing else is on that path). The flops that drive a bank's enables, address
+straight into a register next to the pins (access 6.6 ns for a bank and 5.3 ns
+for the ring at the slow corner, so nothing else is on that path). The flops that drive a bank's enables, address
 and data take a reset that asserts on a clk_core edge, and the lane clock gates
 are held open during reset, so a reset never cuts a bank access in half.
 
@@ -296,10 +335,10 @@ unit                  contents                                                 c
                       overflow flag
 ``dfe_ring_rd``       read pointer, occupancy, pair pops                       clk_core
 ``dfe_sample_lane``   bank, sample delay segment, complex 16x8 product,        clk_core
-                      accumulator, update product, saturating adder (x3)
+                      accumulator, update product, saturating adder (x2)
 ``dfe_symbol_lane``   bank, symbol delay segment with valid bits, rotation     clk_core
-                      product, accumulator, update, saturation (x6)
-``dfe_combine``       nine-input sum, b1 term, slicer, error, step sizes,      clk_core
+                      product, accumulator, update, saturation (x4)
+``dfe_combine``       six-input sum, b1 term, slicer, error, step sizes,      clk_core
                       error distribution
 ``dfe_sequencer``     header, prologue, preamble, slot cadence, reference      clk_core
                       intake, drain, halt and re-arm, initialization
@@ -311,11 +350,9 @@ unit                  contents                                                 c
                       reset port in scan mode
 ===================== ======================================================== =========
 
-Symbol lanes 0 to 3 hold the replica taps a0 to a31 and lanes 4 and 5 the
-feedback taps b1 to b16. The RTL parameter ``LANES`` takes 9 (3 sample and 6
-symbol lanes, the built design) or 6 (2 and 4, 12 taps a lane, 512-word banks).
-The 6-lane variant synthesizes for sizing only. Its schedule (a one-slot delay)
-has not been written or reviewed.
+Symbol lanes 0 and 1 hold replica taps, lane 3 feedback taps, and lane 2 both,
+so each tap slot of a symbol lane names its source (reference or decision line)
+and its error class.
 
 Clocks and resets
 =================
@@ -323,7 +360,7 @@ Clocks and resets
 ========= =================== ==========================================
 clock     period              domain
 ========= =================== ==========================================
-clk_core  7.2727 ns           lanes, combiner, sequencer, registers, ring read
+clk_core  8.5106 ns           lanes, combiner, sequencer, registers, ring read
 clk_smp   25 ns               ring write side; asynchronous to clk_core
 ========= =================== ==========================================
 
