@@ -5,7 +5,7 @@ Reference model
 The reference model is a slot-level, bit-exact description of ``kowari_dfe``
 in plain Python (3.11, standard library only). It follows the equations of the
 specification rather than the RTL pipeline: one function call per slot, the
-nine lane sums written out as loops, and the delayed update kept as a list of
+six lane sums formed from a lane map, and the delayed update kept as a list of
 pending errors. The testbench does not run it. We run it offline to write one
 case file per bench run, and the bench compares the RTL against the outputs
 recorded there.
@@ -22,7 +22,7 @@ file                             contents
 ``tests/cases/*.hex``            generated case files
 ================================ ===============================================
 
-The cases are written with ``python3 model/make_cases.py`` (about 9 s), which
+The cases are written with ``python3 model/make_cases.py`` (about 11 s), which
 also prints the size, the convergence figures and the saturation counts of
 every case. The self-check runs with ``python3 -m unittest discover -s model``.
 Every case uses a fixed seed, so the files are reproducible byte for byte.
@@ -33,13 +33,27 @@ Model
 ``run_burst`` takes the coefficient set of the remote, the registers captured
 at the header, the L + 12 pairs, the L + 31 references and the empty slots
 given as a map from symbol n to the number of empty slots before its slot. It
-builds the slot list (live slots, empty slots and the two drain slots) and
-walks it. In each slot the current set is read. A live slot forms S, the b1
-term, x + jq, y, the decision and the error from that set. Then the update of
-the slot two before, if that slot was live, is added to the set with 16-bit
-saturation, so slot m + 1 sees the set of slot m plus the update of slot m - 2.
-The update uses the error of slot m - 2 together with the samples, references
-and decisions that multiplied each tap in slot m - 2.
+builds the slot list (live slots, empty slots and the drain slot) and walks it.
+In each slot the current set is read. A live slot forms S, the b1 term, x + jq,
+y, the decision and the error from that set. Then the update of the slot
+before, if that slot was live, is added to the set with 16-bit saturation, so
+slot m + 1 sees the set of slot m plus the update of slot m - 1. The update
+uses the error of slot m - 1 together with the samples, references and
+decisions that multiplied each tap in slot m - 1.
+
+The lane map follows the table in the specification. Each lane sum is formed
+exactly over its own twelve taps and shifted as it enters S, so the rounding
+depends on which taps share a lane. Symbol lane 2 holds a24 to a31 with the
+reference line and b1 to b4 with the decision line. Its sum leaves out b1 (tap
+8), which enters through the b1 term, and every tap in it adapts with the
+scaled error of its own class.
+
+``LANES`` in ``model/kowari_model.py`` selects the arrangement. Besides the
+built six lanes, the model keeps the nine-lane one that the RTL still
+elaborates for sizing: eight taps a lane, b1 at tap 0 of symbol lane 4, a
+two-slot delay and two drain slots. With ``LANES`` set to 9 the generator
+writes the nine-lane cases, and these match the files that passed the
+nine-lane RTL byte for byte. The committed cases are for six lanes.
 
 The model checks the widths that the specification gives (x and q in 23 bits,
 e in 11, scaled errors in 19) and stops with an error if a value leaves its
@@ -80,11 +94,12 @@ symbol on its own even sample and nothing between. Only the saturation bursts
 use these.
 
 The step sizes are 128 for the feedforward and replica classes and 64 for
-feedback in most cases. Larger steps (255 in the feedforward class with 128
-elsewhere) diverge on these paths, because the replica class sees 32 taps of
-unit power. Outside the edge and register cases, a remote's first 8PSK burst
-after INIT gets a preamble of 128 to 255 symbols and its first QPSK burst 40 to
-96. Later bursts get a preamble of 16 to 64.
+feedback in most cases. The one-slot delay leaves room above them. With 255 in
+the feedforward class and 128 elsewhere the workload still gives no decision
+error, where the two-slot delay diverged, but 255 in every class diverges.
+Outside the edge and register cases, a remote's first 8PSK burst after INIT
+gets a preamble of 128 to 255 symbols and its first QPSK burst 40 to 96. Later
+bursts get a preamble of 16 to 64.
 
 Case scripts
 ============
@@ -155,7 +170,8 @@ registers          508      72   reset values, all ones, zeros and two patterns 
 ===============  ======= ======= ==========================================================
 
 All eleven cases hold 14,333 burst symbols, against the budget of about
-60,000.
+60,000. At 12 cycles of 8.5106 ns a symbol they take about 1.6 ms of simulated
+time in all, and training, the longest run, about 0.7 ms.
 
 Saturation
 ==========
@@ -178,15 +194,15 @@ out_sym.
   With the carrier at 0.5 and one symbol earlier, feedforward tap 14 then
   grows toward 3.6, and at 1.8 again a10 grows toward 3.6 through tap 14. The
   first carrier's phase (0, 90, 180 or -90 degrees) sets the direction, so
-  tap 14 (sample lane 1) and a10 (replica lane 1) saturate in both signs of I
-  and Q. These sets are not used again.
+  tap 14 (sample lane 1, tap 2) and a10 (symbol lane 0, tap 10) saturate in
+  both signs of I and Q. These sets are not used again.
 
 ========  ====================  ====================  ====================
 case      y                     sample lanes          symbol lanes
           I+ / I- / Q+ / Q-     I+ / I- / Q+ / Q-     I+ / I- / Q+ / Q-
 ========  ====================  ====================  ====================
-edges     6 / 6 / 7 / 8         none                  none
-training  57 / 65 / 75 / 71     63 / 55 / 55 / 61     52 / 55 / 36 / 55
+edges     7 / 6 / 7 / 8         none                  none
+training  59 / 62 / 76 / 73     66 / 59 / 57 / 61     54 / 55 / 36 / 56
 ========  ====================  ====================  ====================
 
 No other case saturates. Steps of 255 in every class at once saturate y but not
@@ -202,24 +218,29 @@ any slot.
 ===============  =================== ==============
 case             decision errors     largest abs b1
 ===============  =================== ==============
-workload         0 of 2432           955
-qpsk             0 of 770            750
-training         0 of 4737           3451
+workload         0 of 2432           946
+qpsk             0 of 770            728
+training         0 of 4737           3543
 edges            1 of 52             800
-gaps             0 of 464            325
-back_to_back     0 of 320            946
-reset_core       0 of 112            958
-reset_smp        0 of 96             1288
-overflow         0 of 32             513
-idle             0 of 112            1314
-registers        0 of 36             435
+gaps             0 of 464            323
+back_to_back     0 of 320            943
+reset_core       0 of 112            931
+reset_smp        0 of 96             1326
+overflow         0 of 32             502
+idle             0 of 112            1330
+registers        0 of 36             452
 ===============  =================== ==============
 
 The one error in ``edges`` is in a 17-symbol burst with no preamble, straight
 after INIT, which is part of the edge being tested. In ``training``, b1 stays
-between 1274 and 1404 (0.08 of unity) over the five bursts of remote 11, and
-ten of their samples are clipped. The faded remotes reach 3451, because their
+between 1267 and 1347 (0.08 of unity) over the five bursts of remote 11, and
+ten of their samples are clipped. The faded remotes reach 3543, because their
 feedback class still adapts on the large errors of the saturation stages.
+
+The generator also prints the error power over the last 256 symbols of each
+burst, relative to a symbol. It falls to -29.3 dB in the later ``workload``
+bursts and to -31.5 dB in the last burst of remote 11 in ``training``, against
+-33.5 dB of input noise. The nine-lane model gives the same figures within 1 dB.
 
 Readings of the specification
 =============================
@@ -227,9 +248,12 @@ Readings of the specification
 Where the specification leaves room, the model takes the readings below. Each
 one is a single place in the code.
 
-- The update applied in slot m uses the regressors of slot m - 2, the ones
+- The update applied in slot m uses the regressors of slot m - 1, the ones
   that multiplied each tap when the error was formed, not the delay-line
   contents at slot m.
+- S is the sum of the two sample lane terms less the four symbol lane terms,
+  as the lane table gives. The sentence on S that names three and six lanes is
+  read as left over from nine lanes.
 - The slicer works on x + jq at unity 1024, before the shift and saturation
   that give y. At the origin every 8PSK test holds, so the decision is 4.
 - out_dec is the slicer's decision d[n] during the preamble as well, not the
@@ -237,7 +261,7 @@ one is a single place in the code.
 - The first slot of a burst is live. Empty slots before symbol 0 would not
   change any output, but they would count in EMPTY_SLOTS.
 - EMPTY_SLOTS counts the empty slots between the first slot and the last live
-  slot. Drain slots are not counted. BURST_COUNT counts the bursts that finish
+  slot. The drain slot is not counted. BURST_COUNT counts the bursts that finish
   their drain, so a burst cut by a halt is not counted.
 - ARM and INIT read 0. Bits outside a field read 0, and all six address bits
   are decoded.

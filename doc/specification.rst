@@ -116,7 +116,7 @@ Filter arithmetic
 - Each lane sums its twelve products exactly. A sample lane's sum is divided by
   1024 (``>>> 10``) and a symbol lane's by 16 (``>>> 4``) as it enters the
   combiner, which brings both to unity 1024.
-- S is the sum of the three sample lane terms less the six symbol lane terms.
+- S is the sum of the two sample lane terms less the four symbol lane terms.
   Symbol lane 2 leaves out its tap 8, which is b1.
 - The b1 term is B = rot(b1, dh[n-1]) >>> 4, zero when dh[n-1] is empty, and
   x + jq = S - B.

@@ -29,7 +29,6 @@ SCALED_ERROR_BITS = 19
 PROLOGUE_PAIRS = 12
 PROLOGUE_REFERENCES = 31
 LEADING_SAMPLES = 12  # P[-6] holds s[-12]
-DRAIN_SLOTS = 2
 MAX_BURST_LENGTH = 4096
 
 # REGISTER MAP
@@ -46,8 +45,6 @@ PREAMBLE_LENGTH = 0x09
 PREAMBLE_SEED = 0x0A
 BURST_COUNT = 0x0B
 EMPTY_SLOTS = 0x0C
-
-ID_VALUE = 0xDF09
 
 CONFIG_RESET = {
     CONTROL: 0x0000,
@@ -76,6 +73,36 @@ SMP_RESET = 1 << 3
 INIT_BUSY = 1 << 4
 BUSY = 1 << 5
 STICKY_BITS = OVERFLOW | CORE_RESET | SMP_RESET
+
+
+# LANE ARRANGEMENTS
+FEEDFORWARD = "feedforward"
+REPLICA = "replica"
+FEEDBACK = "feedback"
+B1 = (FEEDBACK, 1)
+SYMBOL_TAPS = [(REPLICA, j) for j in range(REPLICA_TAPS)] + [(FEEDBACK, j) for j in range(1, FEEDBACK_TAPS + 1)]
+
+
+class Arrangement:
+    """Lanes of one build: taps spread over the lanes in order, and the depth of the delayed update."""
+
+    def __init__(self, lanes, delay_slots):
+        width = (SAMPLE_TAPS + len(SYMBOL_TAPS)) // lanes
+        self.lanes = lanes
+        self.taps_per_lane = width
+        self.delay_slots = delay_slots
+        self.drain_slots = delay_slots  # the last drain slot writes back the last live slot's update
+        self.id_value = 0xDF00 | lanes
+        self.sample_lanes = [list(range(first, first + width)) for first in range(0, SAMPLE_TAPS, width)]
+        self.symbol_lanes = [SYMBOL_TAPS[first:first + width] for first in range(0, len(SYMBOL_TAPS), width)]
+
+
+ARRANGEMENTS = {
+    9: Arrangement(9, delay_slots=2),
+    6: Arrangement(6, delay_slots=1),
+}
+LANES = 6
+BUILT = ARRANGEMENTS[LANES]
 
 
 # ARITHMETIC
@@ -197,13 +224,14 @@ class BurstResult:
 
 # EQUALIZER
 class BurstArithmetic:
-    def __init__(self, config, pairs, references):
+    def __init__(self, config, pairs, references, arrangement):
         length = config.length
         if len(pairs) != length + PROLOGUE_PAIRS:
             raise ValueError(f"{len(pairs)} pairs for a burst of {length}")
         if len(references) != length + PROLOGUE_REFERENCES:
             raise ValueError(f"{len(references)} references for a burst of {length}")
         self.config = config
+        self.arrangement = arrangement
         self.samples = [sample for word in pairs for sample in unpack_pair(word)]
         self.references = list(references)
         self.used = []
@@ -220,13 +248,19 @@ class BurstArithmetic:
     def decision(self, k):
         return self.used[k] if k >= 0 else None
 
+    def symbol_tap(self, taps, tap_class, j, n):
+        # coefficient and symbol code, None for an empty decision entry
+        if tap_class == REPLICA:
+            return taps.replica[j], self.reference(n - j)
+        return taps.feedback[j - 1], self.decision(n - j)
+
     def partial_sum(self, taps, n):
         total_i = total_q = 0
 
         # sample lanes
-        for lane in range(3):
+        for lane in self.arrangement.sample_lanes:
             lane_i = lane_q = 0
-            for j in range(8 * lane, 8 * lane + 8):
+            for j in lane:
                 ci, cq = taps.feedforward[j]
                 si, sq = self.sample(2 * n + CURSOR_TAP - j)
                 lane_i += ci * si - cq * sq
@@ -234,23 +268,15 @@ class BurstArithmetic:
             total_i += lane_i >> 10
             total_q += lane_q >> 10
 
-        # replica lanes
-        for lane in range(4):
+        # symbol lanes, b1 left out
+        for lane in self.arrangement.symbol_lanes:
             lane_i = lane_q = 0
-            for j in range(8 * lane, 8 * lane + 8):
-                pi, pq = rot(taps.replica[j], self.reference(n - j))
-                lane_i += pi
-                lane_q += pq
-            total_i -= lane_i >> 4
-            total_q -= lane_q >> 4
-
-        # feedback lanes, lane 4 without b1
-        for first, last in ((2, 8), (9, 16)):
-            lane_i = lane_q = 0
-            for j in range(first, last + 1):
-                code = self.decision(n - j)
+            for tap in lane:
+                if tap == B1:
+                    continue
+                coefficient, code = self.symbol_tap(taps, *tap, n)
                 if code is not None:
-                    pi, pq = rot(taps.feedback[j - 1], code)
+                    pi, pq = rot(coefficient, code)
                     lane_i += pi
                     lane_q += pq
             total_i -= lane_i >> 4
@@ -304,19 +330,19 @@ class BurstArithmetic:
             si, sq = self.sample(2 * n + CURSOR_TAP - j)
             ui = (ei * si + eq * sq + (1 << 12)) >> 13
             uq = (eq * si - ei * sq + (1 << 12)) >> 13
-            taps.feedforward[j] = self.add_counted("feedforward", taps.feedforward[j], (ui, uq))
+            taps.feedforward[j] = self.add_counted(FEEDFORWARD, taps.feedforward[j], (ui, uq))
 
         # replica
         for j in range(REPLICA_TAPS):
             update = symbol_update(eps_replica, self.reference(n - j))
-            taps.replica[j] = self.add_counted("replica", taps.replica[j], update)
+            taps.replica[j] = self.add_counted(REPLICA, taps.replica[j], update)
 
         # feedback, none for an empty decision entry
         for j in range(1, FEEDBACK_TAPS + 1):
             code = self.decision(n - j)
             if code is not None:
                 update = symbol_update(eps_feedback, code)
-                taps.feedback[j - 1] = self.add_counted("feedback", taps.feedback[j - 1], update)
+                taps.feedback[j - 1] = self.add_counted(FEEDBACK, taps.feedback[j - 1], update)
 
     def add_counted(self, tap_class, coefficient, update):
         result = add_saturated(coefficient, update)
@@ -346,17 +372,19 @@ def slot_pattern(length, gaps):
     return slots
 
 
-def run_burst(taps, config, pairs, references, gaps=None):
+def run_burst(taps, config, pairs, references, gaps=None, arrangement=None):
     """One burst at the slot level: gaps maps symbol n to the empty slots just before its slot."""
+    arrangement = arrangement or BUILT
     gaps = dict(gaps or {})
     if any(n < 1 or n >= config.length or k < 0 for n, k in gaps.items()):
         raise ValueError(f"bad gap list {gaps}")
-    arithmetic = BurstArithmetic(config, pairs, references)
+    arithmetic = BurstArithmetic(config, pairs, references, arrangement)
     current = taps.copy()
-    slots = slot_pattern(config.length, gaps) + [None] * DRAIN_SLOTS
-    first_drain = len(slots) - DRAIN_SLOTS
+    slots = slot_pattern(config.length, gaps) + [None] * arrangement.drain_slots
+    first_drain = len(slots) - arrangement.drain_slots
 
-    # delayed LMS: slot m reads the set, and its write-back adds the update of slot m-2
+    # delayed LMS: slot m reads the set, and its write-back adds the update of slot m - delay
+    delay = arrangement.delay_slots
     pending = []
     symbols = []
     b1_peak = 0
@@ -371,8 +399,8 @@ def run_burst(taps, config, pairs, references, gaps=None):
             result = arithmetic.symbol(current, n)
             symbols.append(result)
             pending.append((n, result.error))
-        if m >= 2 and pending[m - 2] is not None:
-            arithmetic.apply_update(current, *pending[m - 2])
+        if m >= delay and pending[m - delay] is not None:
+            arithmetic.apply_update(current, *pending[m - delay])
 
     return BurstResult(symbols, current, taps_at_drain, b1_peak, sum(gaps.values()), arithmetic.saturations)
 
@@ -385,7 +413,9 @@ class UnknownState(Exception):
 class KowariDfe:
     """Register-level state of the block between bursts, with one coefficient set per remote."""
 
-    def __init__(self):
+    def __init__(self, arrangement=None):
+        self.arrangement = arrangement or BUILT
+
         # banks hold random data at power-up, so every set starts unknown
         self.banks = [None] * REMOTES
         self.core_reset()
@@ -425,7 +455,7 @@ class KowariDfe:
 
     def read(self, address):
         if address == ID:
-            return ID_VALUE
+            return self.arrangement.id_value
         if address in CONFIG_MASK:
             return self.config[address]
         if address == STATUS:
@@ -468,7 +498,7 @@ class KowariDfe:
         """Run a burst; with cut_after, a halt ends it after that many outputs."""
         if self.halted:
             raise UnknownState("header sent to a halted block")
-        result = run_burst(self.taps_of(remote), self.captured_config(), pairs, references, gaps)
+        result = run_burst(self.taps_of(remote), self.captured_config(), pairs, references, gaps, self.arrangement)
         if cut_after is None:
             self.banks[remote] = result.taps
             self.count_burst(result.empty_slots)

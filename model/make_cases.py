@@ -7,8 +7,8 @@ import sys
 from collections import Counter
 
 from kowari_model import (
-    ARM, BURST_COUNT, BURST_LENGTH, CONTROL, CORE_RESET, EMPTY_SLOTS, ID, INIT, MU_FEEDBACK, MU_FF, MU_REPLICA,
-    OVERFLOW, PREAMBLE_LENGTH, PREAMBLE_SEED, SMP_RESET, STATUS, KowariDfe, Taps, pack_pair, run_burst,
+    ARM, BURST_COUNT, BURST_LENGTH, CONTROL, CORE_RESET, EMPTY_SLOTS, FEEDFORWARD, ID, INIT, MU_FEEDBACK, MU_FF,
+    MU_REPLICA, OVERFLOW, PREAMBLE_LENGTH, PREAMBLE_SEED, SMP_RESET, STATUS, KowariDfe, Taps, pack_pair, run_burst,
 )
 from scene import Path, Scene, echo
 
@@ -74,6 +74,7 @@ NOISE = 0.015
 QUIET_NOISE = 0.004
 PHASE_JITTER = 0.03
 GAP_TRIALS = 6
+TAIL_SYMBOLS = 256  # error power is taken over the last symbols of a burst
 
 # Stages of the faded remotes: MU_FF, MU_REPLICA, burst length, outbound gain and delay. The class at
 # step size 0 holds its taps and the other must match them through a carrier whose level has changed
@@ -234,7 +235,7 @@ class Script:
         results = []
         for trial, taps in enumerate(chains):
             gaps = {} if trial == 0 else self.random_gaps(config.length, trial / GAP_TRIALS * 0.6)
-            result = run_burst(taps, config, burst.pairs, burst.references, gaps)
+            result = run_burst(taps, config, burst.pairs, burst.references, gaps, self.block.arrangement)
             decisions = [symbol.decision for symbol in result.symbols]
             if decisions != burst.symbols:
                 wrong = sum(d != s for d, s in zip(decisions, burst.symbols))
@@ -255,7 +256,7 @@ class Script:
     def rerun_last(self, start=None, gaps=None):
         taps, config, burst, last_gaps, result = self.last
         rerun = run_burst(start or taps, config, burst.pairs, burst.references,
-                          last_gaps if gaps is None else gaps)
+                          last_gaps if gaps is None else gaps, self.block.arrangement)
         return rerun.outputs[:len(result.symbols)] != result.outputs
 
     def require_start_matters(self, other, what):
@@ -273,7 +274,7 @@ class Script:
                 if saturated:
                     self.saturations["y", component, 1 if value > 0 else -1] += 1
         for (tap_class, component, sign), count in result.saturations.items():
-            lane = "sample" if tap_class == "feedforward" else "symbol"
+            lane = "sample" if tap_class == FEEDFORWARD else "symbol"
             self.saturations[lane, component, sign] += count
 
     def require_saturations(self, *kinds):
@@ -286,6 +287,8 @@ class Script:
 
     def record_stats(self, remote, config, burst, result):
         decided = [(s.decision, sent) for s, sent in zip(result.symbols, burst.symbols)][config.preamble_length:]
+        tail = result.symbols[-TAIL_SYMBOLS:]
+        power = sum(s.error[0] ** 2 + s.error[1] ** 2 for s in tail) / len(tail) / 256 ** 2
         self.stats.append({
             "remote": remote,
             "length": config.length,
@@ -294,6 +297,7 @@ class Script:
             "decided": len(decided),
             "wrong": sum(d != sent for d, sent in decided),
             "b1": result.b1_peak,
+            "error_db": 10 * math.log10(power) if power else -math.inf,
             "clipped": burst.clipped,
         })
 
@@ -683,7 +687,7 @@ def main():
         print(script.saturation_summary())
         for stats in script.stats:
             print("    remote {remote:2d} {mod} L {length:4d} preamble {preamble:3d}  wrong {wrong:3d}/{decided:4d}"
-                  "  |b1| {b1:5d}  clipped {clipped}".format(**stats))
+                  "  |b1| {b1:5d}  error {error_db:6.1f} dB  clipped {clipped}".format(**stats))
     print(f"burst symbols in all: {total}")
 
 

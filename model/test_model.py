@@ -1,8 +1,9 @@
 import unittest
 
 from kowari_model import (
-    ARM, BURST_LENGTH, CONTROL, INIT, PREAMBLE_SEED, PSK_POINTS, STATUS, BurstConfig, KowariDfe, Taps,
-    add_saturated, pack_output, pack_pair, preamble_symbols, rot, run_burst, slice_8psk, slice_qpsk,
+    ARM, ARRANGEMENTS, BUILT, BURST_LENGTH, CONTROL, FEEDBACK, ID, INIT, PREAMBLE_SEED, PSK_POINTS, REPLICA, STATUS,
+    BurstArithmetic, BurstConfig, KowariDfe, Taps, add_saturated, pack_output, pack_pair, preamble_symbols, rot,
+    run_burst, slice_8psk, slice_qpsk,
 )
 from scene import Path, Scene, echo
 
@@ -135,6 +136,44 @@ class Adaptation(unittest.TestCase):
         self.assertLess(last, first / 4)
 
 
+class Lanes(unittest.TestCase):
+    def test_six_lane_map(self):
+        self.assertEqual(BUILT.lanes, 6)
+        self.assertEqual(BUILT.sample_lanes, [list(range(0, 12)), list(range(12, 24))])
+        replica = [(REPLICA, j) for j in range(32)]
+        feedback = [(FEEDBACK, j) for j in range(1, 17)]
+        self.assertEqual(BUILT.symbol_lanes, [replica[:12], replica[12:24], replica[24:] + feedback[:4], feedback[4:]])
+        self.assertEqual(BUILT.symbol_lanes[2][8], (FEEDBACK, 1))
+
+    def test_nine_lane_map(self):
+        nine = ARRANGEMENTS[9]
+        self.assertEqual(len(nine.sample_lanes), 3)
+        self.assertEqual(nine.sample_lanes[1], list(range(8, 16)))
+        self.assertEqual(nine.symbol_lanes[4][0], (FEEDBACK, 1))
+        self.assertEqual(nine.symbol_lanes[5], [(FEEDBACK, j) for j in range(9, 17)])
+
+    def test_truncation_per_lane(self):
+        # Each pair of taps below shares a lane at one lane count and not at the other, so the
+        # shift as a lane sum enters the combiner keeps or drops their sum.
+        setting = config(17, 0, mu=(0, 0, 0))
+        pairs = [pack_pair((1, 0), (1, 0))] * 29
+        taps = Taps([(0, 0)] * 24, [(0, 0)] * 32, [(0, 0)] * 16)
+        taps.feedforward[11] = taps.feedforward[12] = (512, 0)
+        taps.replica[11] = taps.replica[12] = (0, 8)
+        taps.replica[31] = (4, 0)
+        taps.feedback[0] = (1000, 0)   # b1
+        taps.feedback[1] = (4, 0)      # b2
+        taps.feedback[2] = (8, 0)      # b3
+        taps.feedback[3] = taps.feedback[4] = (0, 8)  # b4 and b5
+        expected = {6: (-1, 0), 9: (1, -2)}
+        for lanes, arrangement in ARRANGEMENTS.items():
+            with self.subTest(lanes=lanes):
+                arithmetic = BurstArithmetic(setting, pairs, [0] * 48, arrangement)
+                arithmetic.used = [0] * 16  # symbol 16 with a decision line full of code 0
+                self.assertEqual(arithmetic.partial_sum(taps, 16), expected[lanes])
+                self.assertEqual(arithmetic.b1_term(taps, 16), (62, 0))
+
+
 class Schedule(unittest.TestCase):
     def setUp(self):
         scene = Scene(11, Path(0.3, 1.1, delay=10), 0.02)
@@ -142,30 +181,40 @@ class Schedule(unittest.TestCase):
         self.frozen = config(40, 40, mu=(0, 0, 0))
         self.burst = scene.burst(self.setting, Path(0.8, 0.3, {0: 1.0, 2: echo(0.2, 50)}))
 
-    def outputs(self, setting, gaps=None):
-        return run_burst(Taps.initial(), setting, self.burst.pairs, self.burst.references, gaps).outputs
+    def outputs(self, setting, gaps=None, arrangement=BUILT):
+        return run_burst(Taps.initial(), setting, self.burst.pairs, self.burst.references, gaps, arrangement).outputs
 
-    def test_two_slot_delay(self):
-        # symbol n sees the updates of symbols up to n-3 when no slot is empty
+    def test_one_slot_delay(self):
+        # symbol n sees the updates of symbols up to n-2 when no slot is empty
         adapting = self.outputs(self.setting)
         frozen = self.outputs(self.frozen)
+        self.assertEqual(adapting[:2], frozen[:2])
+        self.assertNotEqual(adapting[2], frozen[2])
+
+    def test_two_slot_delay_at_nine_lanes(self):
+        nine = ARRANGEMENTS[9]
+        adapting = self.outputs(self.setting, arrangement=nine)
+        frozen = self.outputs(self.frozen, arrangement=nine)
         self.assertEqual(adapting[:3], frozen[:3])
         self.assertNotEqual(adapting[3], frozen[3])
 
     def test_empty_slot_brings_the_update_forward(self):
-        adapting = self.outputs(self.setting, {2: 1})
+        adapting = self.outputs(self.setting, {1: 1})
         frozen = self.outputs(self.frozen)
-        self.assertEqual(adapting[:2], frozen[:2])
-        self.assertNotEqual(adapting[2], frozen[2])
+        self.assertEqual(adapting[:1], frozen[:1])
+        self.assertNotEqual(adapting[1], frozen[1])
 
     def test_empty_slots_alone_change_nothing_when_frozen(self):
         self.assertEqual(self.outputs(self.frozen, {1: 3, 20: 1, 39: 2}), self.outputs(self.frozen))
 
     def test_drain_lands_every_update(self):
         one = config(1, 1)
-        result = run_burst(Taps.initial(), one, self.burst.pairs[:13], self.burst.references[:32])
-        self.assertEqual(result.taps_at_drain, Taps.initial())
-        self.assertNotEqual(result.taps, Taps.initial())
+        for arrangement, drain_slots in ((BUILT, 1), (ARRANGEMENTS[9], 2)):
+            self.assertEqual(arrangement.drain_slots, drain_slots)
+            result = run_burst(Taps.initial(), one, self.burst.pairs[:13], self.burst.references[:32],
+                               arrangement=arrangement)
+            self.assertEqual(result.taps_at_drain, Taps.initial())
+            self.assertNotEqual(result.taps, Taps.initial())
 
 
 class Registers(unittest.TestCase):
@@ -181,6 +230,16 @@ class Registers(unittest.TestCase):
         block.write(BURST_LENGTH, 0)
         self.assertEqual(block.captured_config().length, 4096)
         self.assertEqual(block.read(0x2A), 0)
+
+    def test_id_gives_the_lane_count(self):
+        self.assertEqual(KowariDfe().read(ID), 0xDF06)
+        self.assertEqual(KowariDfe(ARRANGEMENTS[9]).read(ID), 0xDF09)
+
+    def test_initial_set(self):
+        taps = Taps.initial()
+        self.assertEqual(taps.feedforward[12], (16384, 0))
+        self.assertEqual(taps.feedforward[:12] + taps.feedforward[13:], [(0, 0)] * 23)
+        self.assertEqual(taps.replica + taps.feedback, [(0, 0)] * 48)
 
     def test_init_waits_for_arm(self):
         block = KowariDfe()
