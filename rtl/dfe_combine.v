@@ -66,15 +66,6 @@ module dfe_combine #(
         end
     endfunction
 
-    function [33:0] scale_106;
-        input [22:0] value;
-        reg   [32:0] wide;
-        begin
-            wide      = {{10{value[22]}}, value};
-            scale_106 = {wide[27:0], 6'd0} + {wide[28:0], 5'd0} + {wide[30:0], 3'd0} + {wide[32:0], 1'b0};
-        end
-    endfunction
-
     // ALIGNED LANE SUMS
     // Sample lane sums are taken >>> 10 and symbol lane sums >>> 4, both to unity 1024.
     reg [18*SAMPLE_LANES-1:0] sample_terms_i;
@@ -88,19 +79,21 @@ module dfe_combine #(
     integer load_lane;
     integer sum_lane;
 
-    always @(posedge clk)
+    // The terms are taken every cycle; only those taken with sum_load reach a slicer step.
+    always @(posedge clk) begin
+        for (load_lane = 0; load_lane < SAMPLE_LANES; load_lane = load_lane + 1) begin
+            sample_terms_i[18*load_lane +: 18] <= sample_sums[56*load_lane+10 +: 18];
+            sample_terms_q[18*load_lane +: 18] <= sample_sums[56*load_lane+38 +: 18];
+        end
+        for (load_lane = 0; load_lane < SYMBOL_LANES; load_lane = load_lane + 1) begin
+            symbol_terms_i[17*load_lane +: 17] <= symbol_sums[42*load_lane+4 +: 17];
+            symbol_terms_q[17*load_lane +: 17] <= symbol_sums[42*load_lane+25 +: 17];
+        end
         if (sum_load) begin
-            for (load_lane = 0; load_lane < SAMPLE_LANES; load_lane = load_lane + 1) begin
-                sample_terms_i[18*load_lane +: 18] <= sample_sums[56*load_lane+10 +: 18];
-                sample_terms_q[18*load_lane +: 18] <= sample_sums[56*load_lane+38 +: 18];
-            end
-            for (load_lane = 0; load_lane < SYMBOL_LANES; load_lane = load_lane + 1) begin
-                symbol_terms_i[17*load_lane +: 17] <= symbol_sums[42*load_lane+4 +: 17];
-                symbol_terms_q[17*load_lane +: 17] <= symbol_sums[42*load_lane+25 +: 17];
-            end
             terms_preamble        <= sum_preamble;
             terms_preamble_symbol <= sum_preamble_symbol;
         end
+    end
 
     // PARTIAL SUM
     reg [22:0] partial_i;
@@ -119,11 +112,11 @@ module dfe_combine #(
         end
     end
 
-    reg        [22:0] sum_i;
-    reg        [22:0] sum_q;
-    reg               sum_valid;
-    reg               sum_is_preamble;
-    reg        [2:0]  sum_symbol;
+    reg [22:0] sum_i;
+    reg [22:0] sum_q;
+    reg        sum_valid;
+    reg        sum_is_preamble;
+    reg [2:0]  sum_symbol;
 
     always @(posedge clk) begin
         sum_i           <= partial_i;
@@ -151,8 +144,8 @@ module dfe_combine #(
     // B1 TERM
     // B = rot(b1, dh[n-1]) >>> 4 and its share of each 8PSK boundary test are ready
     // well before the slicer step, which then needs one carry chain per test.
-    reg        [31:0] front_coefficient;
-    reg        [3:0]  front_decision;
+    reg [31:0] front_coefficient;
+    reg [3:0]  front_decision;
 
     always @(posedge clk)
         if (front_load) begin
@@ -160,15 +153,21 @@ module dfe_combine #(
             front_decision    <= decision_last;
         end
 
-    wire signed [15:0] front_i    = front_coefficient[15:0];
-    wire signed [15:0] front_q    = front_coefficient[31:16];
-    wire        [2:0]  front_code = front_decision[2:0];
+    wire [15:0] front_i    = front_coefficient[15:0];
+    wire [15:0] front_q    = front_coefficient[31:16];
+    wire [2:0]  front_code = front_decision[2:0];
 
-    wire [16:0] front_difference = {front_i[15], front_i} - {front_q[15], front_q};
-    wire [16:0] front_total      = {front_i[15], front_i} + {front_q[15], front_q};
+    reg [16:0] front_difference;
+    reg [16:0] front_total;
+
+    always @(posedge clk) begin
+        front_difference <= {front_i[15], front_i} - {front_q[15], front_q};
+        front_total      <= {front_i[15], front_i} + {front_q[15], front_q};
+    end
+
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [24:0] front_h_scaled   = scale_181_front(front_difference);
-    wire [24:0] front_g_scaled   = scale_181_front(front_total);
+    wire [24:0] front_h_scaled = scale_181_front(front_difference);
+    wire [24:0] front_g_scaled = scale_181_front(front_total);
     /* verilator lint_on UNUSEDSIGNAL */
 
     wire [16:0] front_x = front_code[0] ? front_h_scaled[24:8] : {front_i[15], front_i};
@@ -222,11 +221,6 @@ module dfe_combine #(
     end
 
     // SLICER STEP
-    wire [33:0] sum_i_256 = {{3{sum_i[22]}}, sum_i, 8'd0};
-    wire [33:0] sum_q_256 = {{3{sum_q[22]}}, sum_q, 8'd0};
-    wire [33:0] sum_i_106 = scale_106(sum_i);
-    wire [33:0] sum_q_106 = scale_106(sum_q);
-
     /* verilator lint_off UNUSEDSIGNAL */
     wire [22:0] x = sum_i - {{9{b1_i[13]}}, b1_i};
     wire [22:0] q = sum_q - {{9{b1_q[13]}}, b1_q};
@@ -239,6 +233,9 @@ module dfe_combine #(
     wire [9:0]  y_i      = x_fits ? x_scaled[9:0] : {x_scaled[20], {9{~x_scaled[20]}}};
     wire [9:0]  y_q      = q_fits ? q_scaled[9:0] : {q_scaled[20], {9{~q_scaled[20]}}};
 
+    // Each test is one sum of shifted partial sums and its share, so it needs one carry chain.
+    wire [32:0] sum_i_wide   = {{10{sum_i[22]}}, sum_i};
+    wire [32:0] sum_q_wide   = {{10{sum_q[22]}}, sum_q};
     wire [33:0] share_0_wide = {{11{share_0[22]}}, share_0};
     wire [33:0] share_1_wide = {{11{share_1[22]}}, share_1};
     wire [33:0] share_2_wide = {{11{share_2[22]}}, share_2};
@@ -246,10 +243,18 @@ module dfe_combine #(
 
     // Only the sign of each test is used.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [33:0] test_0 = sum_q_256 - sum_i_106 + share_0_wide;
-    wire [33:0] test_1 = sum_q_106 - sum_i_256 + share_1_wide;
-    wire [33:0] test_2 = share_2_wide - sum_q_106 - sum_i_256;
-    wire [33:0] test_3 = share_3_wide - sum_q_256 - sum_i_106;
+    wire [33:0] test_0 = {sum_q_wide[25:0], 8'd0}
+                       - {sum_i_wide[27:0], 6'd0} - {sum_i_wide[28:0], 5'd0} - {sum_i_wide[30:0], 3'd0} - {sum_i_wide[32:0], 1'b0}
+                       + share_0_wide;
+    wire [33:0] test_1 = {sum_q_wide[27:0], 6'd0} + {sum_q_wide[28:0], 5'd0} + {sum_q_wide[30:0], 3'd0} + {sum_q_wide[32:0], 1'b0}
+                       - {sum_i_wide[25:0], 8'd0}
+                       + share_1_wide;
+    wire [33:0] test_2 = share_2_wide
+                       - {sum_q_wide[27:0], 6'd0} - {sum_q_wide[28:0], 5'd0} - {sum_q_wide[30:0], 3'd0} - {sum_q_wide[32:0], 1'b0}
+                       - {sum_i_wide[25:0], 8'd0};
+    wire [33:0] test_3 = share_3_wide
+                       - {sum_q_wide[25:0], 8'd0}
+                       - {sum_i_wide[27:0], 6'd0} - {sum_i_wide[28:0], 5'd0} - {sum_i_wide[30:0], 3'd0} - {sum_i_wide[32:0], 1'b0};
     /* verilator lint_on UNUSEDSIGNAL */
 
     wire       holds_0 = ~test_0[33];
@@ -266,7 +271,6 @@ module dfe_combine #(
     reg [9:0] error_y_i;
     reg [9:0] error_y_q;
     reg [2:0] error_reference;
-    reg       error_valid;
 
     always @(posedge clk or negedge output_rst_n)
         if (!output_rst_n)
@@ -280,9 +284,7 @@ module dfe_combine #(
             out_dec         <= 3'd0;
             decision_last   <= 4'd0;
             decision_before <= 4'd0;
-            error_valid     <= 1'b0;
         end else begin
-            error_valid <= step;
             if (burst_start) begin
                 decision_last   <= 4'd0;
                 decision_before <= 4'd0;
@@ -315,13 +317,12 @@ module dfe_combine #(
     reg signed [10:0] error_negated_i;
     reg signed [10:0] error_negated_q;
 
-    always @(posedge clk)
-        if (error_valid) begin
-            error_i         <= point_i - output_i;
-            error_q         <= point_q - output_q;
-            error_negated_i <= output_i - point_i;
-            error_negated_q <= output_q - point_q;
-        end
+    always @(posedge clk) begin
+        error_i         <= point_i - output_i;
+        error_q         <= point_q - output_q;
+        error_negated_i <= output_i - point_i;
+        error_negated_q <= output_q - point_q;
+    end
 
     // SCALED ERRORS
     wire signed [8:0] step_ff       = {1'b0, mu_ff};

@@ -27,6 +27,111 @@ module dfe_sample_lane #(
     localparam ENTRIES    = TAPS + 4;
     localparam [TAPS-1:0] UNITY_MASK = (UNITY_TAP < TAPS) ? ({{(TAPS-1){1'b0}}, 1'b1} << UNITY_TAP) : {TAPS{1'b0}};
 
+    // Radix-4 Booth recoding of an 8-bit sample into four digits, each {negative, two, one},
+    // from the bits {s[2j+1], s[2j], s[2j-1]}. It is made in the operand stage.
+    function [11:0] booth_recode;
+        input [7:0] sample;
+        reg   [8:0] bits;
+        integer     d;
+        begin
+            bits = {sample, 1'b0};
+            for (d = 0; d < 4; d = d + 1) begin
+                booth_recode[3*d]   = bits[2*d+1] ^ bits[2*d];
+                booth_recode[3*d+1] = (bits[2*d+2] & ~bits[2*d+1] & ~bits[2*d]) | (~bits[2*d+2] & bits[2*d+1] & bits[2*d]);
+                booth_recode[3*d+2] = bits[2*d+2] & ~(bits[2*d+1] & bits[2*d]);
+            end
+        end
+    endfunction
+
+    // A negative row is the ones' complement of its multiple; the missing one is added as a bit of its own.
+    function [17:0] booth_row_16;
+        input [15:0] value;
+        input [2:0]  digit;
+        input        flip;                        // negates the digit
+        reg   [17:0] multiple;
+        begin
+            multiple     = digit[0] ? {{2{value[15]}}, value} : (digit[1] ? {value[15], value, 1'b0} : 18'd0);
+            booth_row_16 = multiple ^ {18{digit[2] ^ flip}};
+        end
+    endfunction
+
+    function [19:0] booth_row_19;
+        input [18:0] value;
+        input [2:0]  digit;
+        input        flip;
+        reg   [19:0] multiple;
+        begin
+            multiple     = digit[0] ? {value[18], value} : (digit[1] ? {value, 1'b0} : 20'd0);
+            booth_row_19 = multiple ^ {20{digit[2] ^ flip}};
+        end
+    endfunction
+
+    // Sign extension of a row, to the sum's width or two bits short of it for the row one digit up.
+    function [20:0] extend_21;
+        input [17:0] row;
+        begin
+            extend_21 = {{3{row[17]}}, row};
+        end
+    endfunction
+
+    function [18:0] extend_19;
+        input [17:0] row;
+        begin
+            extend_19 = {row[17], row};
+        end
+    endfunction
+
+    function [23:0] extend_24;
+        input [19:0] row;
+        begin
+            extend_24 = {{4{row[19]}}, row};
+        end
+    endfunction
+
+    function [21:0] extend_22;
+        input [19:0] row;
+        begin
+            extend_22 = {{2{row[19]}}, row};
+        end
+    endfunction
+
+    // a * da +/- b * db over two Booth digits of each sample.
+    function [20:0] booth_pair_16;
+        input [15:0] a;
+        input [5:0]  a_digits;
+        input [15:0] b;
+        input [5:0]  b_digits;
+        input        b_flip;
+        begin
+            booth_pair_16 = extend_21(booth_row_16(a, a_digits[2:0], 1'b0))
+                          + {extend_19(booth_row_16(a, a_digits[5:3], 1'b0)), 2'b00}
+                          + extend_21(booth_row_16(b, b_digits[2:0], b_flip))
+                          + {extend_19(booth_row_16(b, b_digits[5:3], b_flip)), 2'b00}
+                          + {20'd0, a_digits[2]}
+                          + {18'd0, a_digits[5], 2'b00}
+                          + {20'd0, b_digits[2] ^ b_flip}
+                          + {18'd0, b_digits[5] ^ b_flip, 2'b00};
+        end
+    endfunction
+
+    function [23:0] booth_pair_19;
+        input [18:0] a;
+        input [5:0]  a_digits;
+        input [18:0] b;
+        input [5:0]  b_digits;
+        input        b_flip;
+        begin
+            booth_pair_19 = extend_24(booth_row_19(a, a_digits[2:0], 1'b0))
+                          + {extend_22(booth_row_19(a, a_digits[5:3], 1'b0)), 2'b00}
+                          + extend_24(booth_row_19(b, b_digits[2:0], b_flip))
+                          + {extend_22(booth_row_19(b, b_digits[5:3], b_flip)), 2'b00}
+                          + {23'd0, a_digits[2]}
+                          + {21'd0, a_digits[5], 2'b00}
+                          + {23'd0, b_digits[2] ^ b_flip}
+                          + {21'd0, b_digits[5] ^ b_flip, 2'b00};
+        end
+    endfunction
+
     wire        gated_clk;
     wire [31:0] read_data;
 
@@ -88,57 +193,64 @@ module dfe_sample_lane #(
     wire [INDEX_BITS-1:0] forward_index = {1'b0, data_tap};
     wire [INDEX_BITS-1:0] update_index  = forward_index + {{(INDEX_BITS-3){1'b0}}, slot_update_shift, 1'b0};
 
+    wire [15:0] forward_sample = segment[16*forward_index +: 16];
+    wire [15:0] update_sample  = segment[16*update_index +: 16];
+    wire [11:0] forward_i_code = booth_recode(forward_sample[7:0]);
+    wire [11:0] forward_q_code = booth_recode(forward_sample[15:8]);
+    wire [11:0] update_i_code  = booth_recode(update_sample[7:0]);
+    wire [11:0] update_q_code  = booth_recode(update_sample[15:8]);
+
     // OPERANDS
     reg                operand_valid;
     reg [TAP_BITS-1:0] operand_tap;
     reg [31:0]         operand_coefficient;
-    reg [15:0]         operand_forward;
-    reg [15:0]         operand_update;
+    reg [11:0]         operand_forward_i;
+    reg [11:0]         operand_forward_q;
+    reg [11:0]         operand_update_i;
+    reg [11:0]         operand_update_q;
 
     always @(posedge gated_clk) begin
         operand_valid       <= data_valid;
         operand_tap         <= data_tap;
         operand_coefficient <= data_coefficient;
-        operand_forward     <= segment[16*forward_index +: 16];
-        operand_update      <= segment[16*update_index +: 16];
+        operand_forward_i   <= forward_i_code;
+        operand_forward_q   <= forward_q_code;
+        operand_update_i    <= update_i_code;
+        operand_update_q    <= update_q_code;
     end
 
-    // Samples are split into a signed high nibble and an unsigned low nibble,
-    // so that each product stage is a 4-bit multiply.
-    wire signed [15:0] coefficient_i  = operand_coefficient[15:0];
-    wire signed [15:0] coefficient_q  = operand_coefficient[31:16];
-    wire signed [3:0]  forward_i_high = operand_forward[7:4];
-    wire signed [4:0]  forward_i_low  = {1'b0, operand_forward[3:0]};
-    wire signed [3:0]  forward_q_high = operand_forward[15:12];
-    wire signed [4:0]  forward_q_low  = {1'b0, operand_forward[11:8]};
-    wire signed [3:0]  update_i_high  = operand_update[7:4];
-    wire signed [4:0]  update_i_low   = {1'b0, operand_update[3:0]};
-    wire signed [3:0]  update_q_high  = operand_update[15:12];
-    wire signed [4:0]  update_q_low   = {1'b0, operand_update[11:8]};
+    // The first product stage sums the low two Booth digits and the high two separately.
+    wire [15:0] coefficient_i = operand_coefficient[15:0];
+    wire [15:0] coefficient_q = operand_coefficient[31:16];
 
-    reg         [37:0] slot_error;
-    wire signed [18:0] error_i = slot_error[18:0];
-    wire signed [18:0] error_q = slot_error[37:19];
+    reg  [37:0] slot_error;
+    wire [18:0] error_i = slot_error[18:0];
+    wire [18:0] error_q = slot_error[37:19];
 
     always @(posedge gated_clk)
         if (error_load)
             slot_error <= error;
 
     // FORWARD PRODUCT
-    reg                    partial_valid;
-    reg [TAP_BITS-1:0]     partial_tap;
-    reg signed [20:0]      forward_i_high_part;
-    reg signed [20:0]      forward_i_low_part;
-    reg signed [20:0]      forward_q_high_part;
-    reg signed [20:0]      forward_q_low_part;
+    wire [20:0] forward_i_high_sum = booth_pair_16(coefficient_i, operand_forward_i[11:6], coefficient_q, operand_forward_q[11:6], 1'b1);
+    wire [20:0] forward_i_low_sum  = booth_pair_16(coefficient_i, operand_forward_i[5:0], coefficient_q, operand_forward_q[5:0], 1'b1);
+    wire [20:0] forward_q_high_sum = booth_pair_16(coefficient_i, operand_forward_q[11:6], coefficient_q, operand_forward_i[11:6], 1'b0);
+    wire [20:0] forward_q_low_sum  = booth_pair_16(coefficient_i, operand_forward_q[5:0], coefficient_q, operand_forward_i[5:0], 1'b0);
+
+    reg                partial_valid;
+    reg [TAP_BITS-1:0] partial_tap;
+    reg [20:0]         forward_i_high_part;
+    reg [20:0]         forward_i_low_part;
+    reg [20:0]         forward_q_high_part;
+    reg [20:0]         forward_q_low_part;
 
     always @(posedge gated_clk) begin
         partial_valid       <= operand_valid;
         partial_tap         <= operand_tap;
-        forward_i_high_part <= coefficient_i * forward_i_high - coefficient_q * forward_q_high;
-        forward_i_low_part  <= coefficient_i * forward_i_low - coefficient_q * forward_q_low;
-        forward_q_high_part <= coefficient_i * forward_q_high + coefficient_q * forward_i_high;
-        forward_q_low_part  <= coefficient_i * forward_q_low + coefficient_q * forward_i_low;
+        forward_i_high_part <= forward_i_high_sum;
+        forward_i_low_part  <= forward_i_low_sum;
+        forward_q_high_part <= forward_q_high_sum;
+        forward_q_low_part  <= forward_q_low_sum;
     end
 
     reg                product_valid;
@@ -171,17 +283,22 @@ module dfe_sample_lane #(
     assign lane_sum = {sum_q, sum_i};
 
     // UPDATE PRODUCT
-    reg signed [23:0] update_i_high_part;
-    reg signed [23:0] update_i_low_part;
-    reg signed [23:0] update_q_high_part;
-    reg signed [23:0] update_q_low_part;
-    reg        [31:0] partial_coefficient;
+    wire [23:0] update_i_high_sum = booth_pair_19(error_i, operand_update_i[11:6], error_q, operand_update_q[11:6], 1'b0);
+    wire [23:0] update_i_low_sum  = booth_pair_19(error_i, operand_update_i[5:0], error_q, operand_update_q[5:0], 1'b0);
+    wire [23:0] update_q_high_sum = booth_pair_19(error_q, operand_update_i[11:6], error_i, operand_update_q[11:6], 1'b1);
+    wire [23:0] update_q_low_sum  = booth_pair_19(error_q, operand_update_i[5:0], error_i, operand_update_q[5:0], 1'b1);
+
+    reg [23:0] update_i_high_part;
+    reg [23:0] update_i_low_part;
+    reg [23:0] update_q_high_part;
+    reg [23:0] update_q_low_part;
+    reg [31:0] partial_coefficient;
 
     always @(posedge gated_clk) begin
-        update_i_high_part  <= error_i * update_i_high + error_q * update_q_high;
-        update_i_low_part   <= error_i * update_i_low + error_q * update_q_low;
-        update_q_high_part  <= error_q * update_i_high - error_i * update_q_high;
-        update_q_low_part   <= error_q * update_i_low - error_i * update_q_low;
+        update_i_high_part  <= update_i_high_sum;
+        update_i_low_part   <= update_i_low_sum;
+        update_q_high_part  <= update_q_high_sum;
+        update_q_low_part   <= update_q_low_sum;
         partial_coefficient <= operand_coefficient;
     end
 

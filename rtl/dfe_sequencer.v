@@ -18,7 +18,7 @@ module dfe_sequencer #(
     input                      ring_overflow,
     output                     ring_pop,
     output                     ring_flush,
-    output                     armed,
+    output reg                 armed,             // crosses to clk_smp, so it comes from a flop of its own
     input                      mod_8psk,
     input      [7:0]           mu_ff,
     input      [7:0]           mu_replica,
@@ -162,7 +162,6 @@ module dfe_sequencer #(
 
     assign ring_pop   = prologue_pop | live_now;
     assign ring_flush = halted;
-    assign armed      = ~halted;
 
     // Next preamble register state, three steps on.
     wire [14:0] preamble_step_1 = {preamble_state[13:0], preamble_state[14] ^ preamble_state[13]};
@@ -213,6 +212,7 @@ module dfe_sequencer #(
         if (!rst_n) begin
             state             <= STATE_HALTED;
             halted            <= 1'b1;
+            armed             <= 1'b0;
             marked            <= 32'd0;
             hdr_ready         <= 1'b0;
             ref_ready         <= 1'b0;
@@ -227,6 +227,7 @@ module dfe_sequencer #(
         end else begin
             state             <= state_next;
             halted            <= (state_next == STATE_HALTED);
+            armed             <= (state_next != STATE_HALTED);
             marked            <= marked_next;
             hdr_ready         <= (state_next == STATE_IDLE) & (marked_next == 32'd0);
             ref_ready         <= burst_next & (refs_next < refs_total) & ((refs_next < 13'd31) | ~holding_next);
@@ -269,6 +270,8 @@ module dfe_sequencer #(
         end
 
     // INITIALIZATION
+    wire [4:0] lowest_remote = lowest_marked(marked);
+
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             init_target <= 5'd0;
@@ -276,7 +279,7 @@ module dfe_sequencer #(
         end else if (state == STATE_INIT) begin
             init_tap <= init_tap + {{(TAP_BITS-1){1'b0}}, 1'b1};
         end else begin
-            init_target <= lowest_marked(marked);
+            init_target <= lowest_remote;
             init_tap    <= {TAP_BITS{1'b0}};
         end
 

@@ -209,9 +209,15 @@ module dfe_symbol_lane #(
         slot_update_shift <= update_shift;
 
     // OPERANDS
+    // I - Q and I + Q for the 45-degree step are formed here, ahead of the constant multiply.
+    wire [16:0] data_difference = {data_coefficient[15], data_coefficient[15:0]} - {data_coefficient[31], data_coefficient[31:16]};
+    wire [16:0] data_total      = {data_coefficient[15], data_coefficient[15:0]} + {data_coefficient[31], data_coefficient[31:16]};
+
     reg                operand_valid;
     reg [TAP_BITS-1:0] operand_tap;
     reg [31:0]         operand_coefficient;
+    reg [16:0]         operand_difference;
+    reg [16:0]         operand_total;
     reg [3:0]          operand_forward;
     reg [3:0]          operand_update;
 
@@ -219,21 +225,21 @@ module dfe_symbol_lane #(
         operand_valid       <= data_valid;
         operand_tap         <= data_tap;
         operand_coefficient <= data_coefficient;
+        operand_difference  <= data_difference;
+        operand_total       <= data_total;
         operand_forward     <= forward_choices[4*data_tap +: 4] & {~EXCLUDE_MASK[data_tap], 3'b111};
         operand_update      <= update_choices[12*data_tap + 4*slot_update_shift +: 4];
     end
 
     // FORWARD ROTATION
-    wire signed [15:0] coefficient_i = operand_coefficient[15:0];
-    wire signed [15:0] coefficient_q = operand_coefficient[31:16];
-    wire [2:0]         forward_code  = operand_forward[2:0];
+    wire [15:0] coefficient_i = operand_coefficient[15:0];
+    wire [15:0] coefficient_q = operand_coefficient[31:16];
+    wire [2:0]  forward_code  = operand_forward[2:0];
 
     // The 45-degree step: (I - Q) * 181 and (I + Q) * 181, floored by 2^8, with 181 = 128 + 32 + 16 + 4 + 1.
-    wire [16:0] forward_difference = {coefficient_i[15], coefficient_i} - {coefficient_q[15], coefficient_q};
-    wire [16:0] forward_total      = {coefficient_i[15], coefficient_i} + {coefficient_q[15], coefficient_q};
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [24:0] forward_h_scaled   = scale_181(forward_difference);
-    wire [24:0] forward_g_scaled   = scale_181(forward_total);
+    wire [24:0] forward_h_scaled = scale_181(operand_difference);
+    wire [24:0] forward_g_scaled = scale_181(operand_total);
     /* verilator lint_on UNUSEDSIGNAL */
 
     wire [16:0] forward_x = forward_code[0] ? forward_h_scaled[24:8] : {coefficient_i[15], coefficient_i};
