@@ -16,16 +16,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.2727, "target_ns": 7.2727},
-    {"port": "clk_smp", "period_ns": 25.0, "target_ns": 25.0}
+    {
+      "port": "clk_core",
+      "period_ns": 8.5106,
+      "target_ns": 8.5106
+    },
+    {
+      "port": "clk_smp",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_smp_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_smp_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "kowari_dfe_tb",
-    "files": ["tb/kowari_dfe_tb.sv"],
+    "files": [
+      "tb/kowari_dfe_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -44,9 +66,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/kowari_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/kowari_dfe.sdc"]},
-  "goal": {"figure": "bench_cycles_per_symbol", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/kowari_dfe.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_symbol",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

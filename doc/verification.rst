@@ -20,9 +20,14 @@ Structure
 The bench has a script, three stream drivers, a register host, a monitor and a
 watchdog.
 
-- Clocks: clk_core toggles every half of ``+period_ns`` (7.2727 ns in sign-off)
-  and clk_smp has a 25 ns period, offset by 3.101 ns so that no edge of one
-  clock meets an edge of the other.
+- Clocks: clk_core toggles every half of ``+period_ns`` (8.5106 ns in sign-off,
+  and the default), rounded to the 1 ps precision, so it runs at 8.510 ns.
+  clk_smp has a 25 ns period, offset by 3.101 ns so that no edge of one clock
+  meets an edge of the other. A period for which two edges would meet fails
+  the run.
+- Slot length: the parameter ``SLOT_CYCLES`` (12) sets the minimum output
+  spacing, the GAP waits and the STATUS polling interval. Nothing else in the
+  bench depends on the lane count.
 - Script: one process that walks the records. Stream records (HEADER, PAIR,
   REF, EXPECT, GAP) only fill queues and cost no time. Register, wait, reset and
   flush records block the script until they are done. The script acts on
@@ -34,14 +39,21 @@ watchdog.
   at most 24 pairs ahead of that count and idles for one cycle at random (one
   pair in eight), so the ring never runs empty or full inside a burst. After
   SMP_PACE 1 it stays at most 2 pairs ahead and idles 0 to 3 cycles after each
-  pair, so slots can find the ring empty. BLAST sends its pairs back to back,
-  ahead of any queued pairs, and the script waits until the last one is taken.
+  pair, so slots can find the ring empty. The empty slots come from the limit of
+  2 pairs rather than from the idles, and the three uncushioned bursts of the
+  gaps run meet 189 empty slots among their 384 outputs with every seed tried
+  (1 to 5). BLAST sends its pairs back to back, ahead of any queued pairs, and
+  the script waits until the last one is taken.
 - Reference driver (clk_core): valid and ready, with 0 to 3 idle cycles drawn at
   random after each transfer. A reference named by GAP n k is raised only
-  8k + 2 cycles after ref_ready is first seen high following the transfer of
+  12k + 2 cycles after ref_ready is first seen high following the transfer of
   r[n - 1]. With ref_ready rising in cycle 1 of a slot, the transfer then falls
-  in the middle of the window that leaves exactly k slots empty. On the RTL
-  every wait from 8k - 2 to 8k + 5 cycles gives the same outputs.
+  in the 12-cycle window that leaves exactly k slots empty, four cycles from its
+  early end. On the RTL every wait from 12k - 2 to 12k + 9 cycles gives the same
+  outputs and EMPTY_SLOTS count. Note that with a one-slot update delay a run of
+  k empty slots leaves the same coefficients for every k of 1 or more, so the
+  outputs show only whether a gap was there. The length of each gap is checked
+  through EMPTY_SLOTS alone.
 - Header driver (clk_core): presents the next queued header at once and holds
   it until it is taken.
 - Register host: a four-phase handshake driven from clk_core falling edges.
@@ -88,7 +100,7 @@ outputs                      out_sym and out_dec differ from the next EXPECT
                              (out_dec only after CHECK_MODE 1)
 unexpected output            out_valid with no output expected, outside a burst
                              or while halted
-output spacing               two outputs of one burst less than 8 cycles apart
+output spacing               two outputs of one burst less than 12 cycles apart
 output hold                  out_sym or out_dec change without out_valid,
                              except in the 16 cycles after a reset
 register reads               (rdata & mask) differs from (expected & mask)
@@ -121,7 +133,7 @@ Runs
 ====
 
 The sign-off runs the bench once per case, from the project root, each time
-with ``+period_ns=7.2727``.
+with ``+period_ns=8.5106``.
 
 ============== ================================================================
 run            what it covers
@@ -129,9 +141,11 @@ run            what it covers
 workload       back-to-back 8PSK bursts on two remotes, register writes during a
                burst, and the throughput figure
 qpsk           QPSK bursts of several lengths on alternating remotes
-training       long 8PSK bursts with long preambles on one remote
+training       long 8PSK bursts with long preambles on one remote, then
+               faded remotes that drive feedforward and replica taps into
+               saturation in both signs
 edges          burst lengths 1, 2, 3 and 17, length 0 read back, preamble
-               longer than the burst
+               longer than the burst, and an overloaded burst that saturates y
 gaps           held-back references (GAP) with EMPTY_SLOTS counted exactly, then
                uncushioned pacing checked by decision only
 back_to_back   consecutive bursts on the same and on different remotes, and
@@ -151,7 +165,7 @@ registers      reset values, read-back widths, unlisted addresses, W1C and the
 The workload run also prints ``FIGURE cycles_per_symbol X``. For the burst with
 the most outputs, X is the number of cycles from its first to its last
 out_valid divided by its output count less one, so a burst with no empty slot
-gives 8.00.
+gives 12.00.
 
 Watchdog
 ========
@@ -159,8 +173,8 @@ Watchdog
 Every run fails with ``BENCH FAIL watchdog`` when 100 us of simulated time pass
 with no progress (a record done, a register access acknowledged, a stream
 transfer, a pair sent or an output), or when the run passes 2 ms. The longest
-run (training) ends at about 0.3 ms. The message names the record the script is
-on and what is still queued.
+run (training) ends at 0.69 ms. The message names the record the script is on
+and what is still queued.
 
 Build and run
 =============
@@ -179,12 +193,29 @@ waived for that file only (here through a Verilator configuration file,
        --top-module kowari_dfe_tb -Mdir build/bench/obj -o sim \
        kit.vlt tb/kowari_dfe_tb.sv rtl/*.v sg13g2_slgcp_1.v \
        $K/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+       $K/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
        $K/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-   build/bench/obj/sim +test=workload +period_ns=7.2727
+   build/bench/obj/sim +test=workload +period_ns=8.5106
 
 ``+seed=N`` changes the random choices and ``+case_dir=DIR`` reads the case
-files from another folder. The eleven runs take about 1.1 s of wall time
-together.
+files from another folder. The build takes about 15 s on four threads. The
+eleven runs take about 1.4 s of wall time together:
+
+============== =============== ==========
+run            simulated time  wall time
+============== =============== ==========
+workload       322 us          0.2 s
+qpsk           107 us          0.08 s
+training       686 us          0.5 s
+edges          30 us           0.04 s
+gaps           107 us          0.09 s
+back_to_back   146 us          0.12 s
+reset_core     59 us           0.05 s
+reset_smp      51 us           0.03 s
+overflow       41 us           0.03 s
+idle           44 us           0.03 s
+registers      24 us           0.02 s
+============== =============== ==========
 
 Not checked
 ===========
@@ -198,4 +229,6 @@ Not checked
 - Timing of the gate netlist: the bench drives and samples half a cycle apart
   and is meant for zero-delay simulation.
 - Register handshakes with reg_req timing unrelated to clk_core.
-- The 6-lane variant.
+- The nine-lane arrangement (``LANES`` = 9). It needs cases written for it by
+  the model and the bench built with ``-GSLOT_CYCLES=8``, run at
+  ``+period_ns=7.2727``.

@@ -13,6 +13,9 @@ gds = "build/flow/$rev/results/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
 # MODES
 
 [[mode]]

@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module kowari_dfe_tb;
+module kowari_dfe_tb #(
+  parameter int SLOT_CYCLES = 12
+);
 
   // RECORD OPERATIONS
   localparam logic [31:0] OP_END          = 32'h00;
@@ -35,7 +37,6 @@ module kowari_dfe_tb;
   localparam int     CASE_WORDS         = 262144;
   localparam int     PROLOGUE_REFS      = 31;
   localparam longint PROLOGUE_PAIRS     = 12;
-  localparam longint SLOT_CYCLES        = 8;
   localparam longint CUSHION_PAIRS      = 24;
   localparam longint UNCUSHIONED_PAIRS  = 2;
   localparam longint ARM_SMP_EDGES      = 5;         // the ring takes pairs from the fourth edge after the ARM ack
@@ -47,7 +48,8 @@ module kowari_dfe_tb;
   localparam real    STALL_LIMIT_NS     = 100000.0;
   localparam real    RUN_LIMIT_NS       = 2000000.0;
   localparam real    SMP_HALF_PERIOD_NS = 12.5;
-  localparam real    SMP_PHASE_NS       = 3.101;     // odd picoseconds, so no clk_smp edge meets a 3.636 ns clk_core edge
+  localparam real    SMP_PHASE_NS       = 3.101;
+  localparam real    DEFAULT_PERIOD_NS  = 8.5106;
 
   typedef struct {
     logic [2:0]  sym;
@@ -198,21 +200,34 @@ module kowari_dfe_tb;
   endfunction
 
   // CLOCKS
-  real period_ns = 7.2727;
+  real period_ns = DEFAULT_PERIOD_NS;
+  real core_edge_ns = -1.0;
+  real smp_edge_ns = -2.0;
+
+  // The drivers and the monitor would race if an edge of one clock met an edge of the other
+  task automatic check_edges_apart();
+    if (core_edge_ns == smp_edge_ns)
+      fail($sformatf("clk_core and clk_smp edges meet at %.3f ns, so +period_ns=%.4f cannot be simulated",
+                     core_edge_ns, period_ns));
+  endtask
 
   initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.2727;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = DEFAULT_PERIOD_NS;
     /* verilator lint_off ZERODLY */
-    forever #(period_ns / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(period_ns / 2.0) clk_core = ~clk_core;
+      core_edge_ns = $realtime;
+      check_edges_apart();
+    end
     /* verilator lint_on ZERODLY */
   end
 
   initial begin
     #(SMP_PHASE_NS);
     forever begin
-      clk_smp = 1'b1;
-      #(SMP_HALF_PERIOD_NS);
-      clk_smp = 1'b0;
+      clk_smp = ~clk_smp;
+      smp_edge_ns = $realtime;
+      check_edges_apart();
       #(SMP_HALF_PERIOD_NS);
     end
   end
@@ -367,7 +382,7 @@ module kowari_dfe_tb;
         fail($sformatf("STATUS still %04h after %0d polls at %s", status, polls, where_now()));
         return;
       end
-      repeat (int'(SLOT_CYCLES)) @(negedge clk_core);
+      repeat (SLOT_CYCLES) @(negedge clk_core);
     end
   endtask
 
@@ -475,7 +490,7 @@ module kowari_dfe_tb;
         end
         OP_GAP: begin
           if (malformed(!header_seen || a == 0 || a > 32'd4095 || b > 32'hFFFF, "GAP")) return;
-          gap_wait[burst_ref_base + PROLOGUE_REFS + a] = SLOT_CYCLES * longint'(b) + 2;
+          gap_wait[burst_ref_base + PROLOGUE_REFS + a] = longint'(SLOT_CYCLES) * longint'(b) + 2;
         end
         OP_WAIT_OUTPUTS: begin
           script_step = $sformatf("waiting for output %0d", a);
@@ -624,7 +639,7 @@ module kowari_dfe_tb;
       ref_rise_cycle = cycle;
     end
 
-    // A held-back reference waits for the rise of ref_ready after its predecessor, then 8k+2 cycles
+    // A held-back reference waits for the rise of ref_ready after its predecessor, then k slots and 2 cycles
     if (hold_drivers || ref_queue.size() == 0) begin
       ref_drive_valid <= 1'b0;
     end else if (!(ref_drive_valid && !transfer)) begin
@@ -721,9 +736,9 @@ module kowari_dfe_tb;
                            outputs_received, burst_outputs_seen, burst_outputs.size() - 1, expected.record, mode,
                            expected.sym, $signed(expected.sym[9:0]), $signed(expected.sym[19:10]), expected.dec,
                            out_sym, $signed(out_sym[9:0]), $signed(out_sym[19:10]), out_dec, cycle));
-          if (burst_outputs_seen != 0 && cycle - last_output_cycle < SLOT_CYCLES)
-            fail($sformatf("outputs %0d and %0d of one burst only %0d cycles apart at %s",
-                           outputs_received - 1, outputs_received, cycle - last_output_cycle, where_now()));
+          if (burst_outputs_seen != 0 && cycle - last_output_cycle < longint'(SLOT_CYCLES))
+            fail($sformatf("outputs %0d and %0d of one burst (EXPECT record %0d) only %0d cycles apart at %s",
+                           outputs_received - 1, outputs_received, expected.record, cycle - last_output_cycle, where_now()));
           if (burst_outputs_seen == 0) burst_first[burst_first.size() - 1] = cycle;
           burst_last[burst_last.size() - 1] = cycle;
           burst_outputs[burst_outputs.size() - 1]++;
