@@ -1,14 +1,18 @@
 // Lane sum combiner, b1 term, slicer, error and scaled error distribution.
 module dfe_combine #(
-    parameter SAMPLE_LANES = 3,
-    parameter SYMBOL_LANES = 6
+    parameter SAMPLE_LANES = 2,
+    parameter SYMBOL_LANES = 4,
+    parameter DELAY_SLOTS  = 1                         // 2: registers at both ends of each spine hop
 ) (
     input                         clk,
     input                         rst_n,
     input                         output_rst_n,        // ring reset, so that either reset stops the outputs at once
     input                         halted,
+    // The bits below the alignment shifts are dropped.
+    /* verilator lint_off UNUSEDSIGNAL */
     input  [56*SAMPLE_LANES-1:0]  sample_sums,
     input  [42*SYMBOL_LANES-1:0]  symbol_sums,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  [31:0]                 b1_coefficient,
     input                         sum_load,
     input                         sum_preamble,
@@ -68,32 +72,72 @@ module dfe_combine #(
 
     // ALIGNED LANE SUMS
     // Sample lane sums are taken >>> 10 and symbol lane sums >>> 4, both to unity 1024.
-    reg [18*SAMPLE_LANES-1:0] sample_terms_i;
-    reg [18*SAMPLE_LANES-1:0] sample_terms_q;
-    reg [17*SYMBOL_LANES-1:0] symbol_terms_i;
-    reg [17*SYMBOL_LANES-1:0] symbol_terms_q;
-    reg                       terms_valid;
-    reg                       terms_preamble;
-    reg [2:0]                 terms_preamble_symbol;
+    wire [18*SAMPLE_LANES-1:0] sample_terms_i;
+    wire [18*SAMPLE_LANES-1:0] sample_terms_q;
+    wire [17*SYMBOL_LANES-1:0] symbol_terms_i;
+    wire [17*SYMBOL_LANES-1:0] symbol_terms_q;
+    wire                       terms_valid;
+    wire                       terms_preamble;
+    wire [2:0]                 terms_preamble_symbol;
 
-    integer load_lane;
+    genvar lane;
+    generate
+        if (DELAY_SLOTS == 2) begin : terms_registered
+            reg [18*SAMPLE_LANES-1:0] sample_i;
+            reg [18*SAMPLE_LANES-1:0] sample_q;
+            reg [17*SYMBOL_LANES-1:0] symbol_i;
+            reg [17*SYMBOL_LANES-1:0] symbol_q;
+            reg                       valid;
+            reg                       preamble;
+            reg [2:0]                 preamble_symbol;
+            integer                   load_lane;
+
+            // The terms are taken every cycle; only those taken with sum_load reach a slicer step.
+            always @(posedge clk) begin
+                for (load_lane = 0; load_lane < SAMPLE_LANES; load_lane = load_lane + 1) begin
+                    sample_i[18*load_lane +: 18] <= sample_sums[56*load_lane+10 +: 18];
+                    sample_q[18*load_lane +: 18] <= sample_sums[56*load_lane+38 +: 18];
+                end
+                for (load_lane = 0; load_lane < SYMBOL_LANES; load_lane = load_lane + 1) begin
+                    symbol_i[17*load_lane +: 17] <= symbol_sums[42*load_lane+4 +: 17];
+                    symbol_q[17*load_lane +: 17] <= symbol_sums[42*load_lane+25 +: 17];
+                end
+                if (sum_load) begin
+                    preamble        <= sum_preamble;
+                    preamble_symbol <= sum_preamble_symbol;
+                end
+            end
+
+            always @(posedge clk or negedge rst_n)
+                if (!rst_n)
+                    valid <= 1'b0;
+                else
+                    valid <= sum_load & ~halted;
+
+            assign sample_terms_i        = sample_i;
+            assign sample_terms_q        = sample_q;
+            assign symbol_terms_i        = symbol_i;
+            assign symbol_terms_q        = symbol_q;
+            assign terms_valid           = valid;
+            assign terms_preamble        = preamble;
+            assign terms_preamble_symbol = preamble_symbol;
+        end else begin : terms_direct
+            for (lane = 0; lane < SAMPLE_LANES; lane = lane + 1) begin : sample
+                assign sample_terms_i[18*lane +: 18] = sample_sums[56*lane+10 +: 18];
+                assign sample_terms_q[18*lane +: 18] = sample_sums[56*lane+38 +: 18];
+            end
+            for (lane = 0; lane < SYMBOL_LANES; lane = lane + 1) begin : symbol
+                assign symbol_terms_i[17*lane +: 17] = symbol_sums[42*lane+4 +: 17];
+                assign symbol_terms_q[17*lane +: 17] = symbol_sums[42*lane+25 +: 17];
+            end
+
+            assign terms_valid           = sum_load;
+            assign terms_preamble        = sum_preamble;
+            assign terms_preamble_symbol = sum_preamble_symbol;
+        end
+    endgenerate
+
     integer sum_lane;
-
-    // The terms are taken every cycle; only those taken with sum_load reach a slicer step.
-    always @(posedge clk) begin
-        for (load_lane = 0; load_lane < SAMPLE_LANES; load_lane = load_lane + 1) begin
-            sample_terms_i[18*load_lane +: 18] <= sample_sums[56*load_lane+10 +: 18];
-            sample_terms_q[18*load_lane +: 18] <= sample_sums[56*load_lane+38 +: 18];
-        end
-        for (load_lane = 0; load_lane < SYMBOL_LANES; load_lane = load_lane + 1) begin
-            symbol_terms_i[17*load_lane +: 17] <= symbol_sums[42*load_lane+4 +: 17];
-            symbol_terms_q[17*load_lane +: 17] <= symbol_sums[42*load_lane+25 +: 17];
-        end
-        if (sum_load) begin
-            terms_preamble        <= sum_preamble;
-            terms_preamble_symbol <= sum_preamble_symbol;
-        end
-    end
 
     // PARTIAL SUM
     reg [22:0] partial_i;
@@ -119,20 +163,19 @@ module dfe_combine #(
     reg [2:0]  sum_symbol;
 
     always @(posedge clk) begin
-        sum_i           <= partial_i;
-        sum_q           <= partial_q;
-        sum_is_preamble <= terms_preamble;
-        sum_symbol      <= terms_preamble_symbol;
+        sum_i <= partial_i;
+        sum_q <= partial_q;
+        if (terms_valid) begin
+            sum_is_preamble <= terms_preamble;
+            sum_symbol      <= terms_preamble_symbol;
+        end
     end
 
     always @(posedge clk or negedge rst_n)
-        if (!rst_n) begin
-            terms_valid <= 1'b0;
-            sum_valid   <= 1'b0;
-        end else begin
-            terms_valid <= sum_load & ~halted;
-            sum_valid   <= terms_valid & ~halted;
-        end
+        if (!rst_n)
+            sum_valid <= 1'b0;
+        else
+            sum_valid <= terms_valid & ~halted;
 
     // DECISION HISTORY
     reg [3:0] decision_last;
@@ -312,17 +355,42 @@ module dfe_combine #(
     wire [10:0] output_i        = {error_y_i[9], error_y_i};
     wire [10:0] output_q        = {error_y_q[9], error_y_q};
 
-    reg signed [10:0] error_i;
-    reg signed [10:0] error_q;
-    reg signed [10:0] error_negated_i;
-    reg signed [10:0] error_negated_q;
+    wire signed [10:0] error_i_now         = point_i - output_i;
+    wire signed [10:0] error_q_now         = point_q - output_q;
+    wire signed [10:0] error_negated_i_now = output_i - point_i;
+    wire signed [10:0] error_negated_q_now = output_q - point_q;
 
-    always @(posedge clk) begin
-        error_i         <= point_i - output_i;
-        error_q         <= point_q - output_q;
-        error_negated_i <= output_i - point_i;
-        error_negated_q <= output_q - point_q;
-    end
+    wire signed [10:0] error_i;
+    wire signed [10:0] error_q;
+    wire signed [10:0] error_negated_i;
+    wire signed [10:0] error_negated_q;
+
+    // The one-slot schedule forms the error and its scaled forms in one stage.
+    generate
+        if (DELAY_SLOTS == 2) begin : error_registered
+            reg signed [10:0] held_i;
+            reg signed [10:0] held_q;
+            reg signed [10:0] held_negated_i;
+            reg signed [10:0] held_negated_q;
+
+            always @(posedge clk) begin
+                held_i         <= error_i_now;
+                held_q         <= error_q_now;
+                held_negated_i <= error_negated_i_now;
+                held_negated_q <= error_negated_q_now;
+            end
+
+            assign error_i         = held_i;
+            assign error_q         = held_q;
+            assign error_negated_i = held_negated_i;
+            assign error_negated_q = held_negated_q;
+        end else begin : error_direct
+            assign error_i         = error_i_now;
+            assign error_q         = error_q_now;
+            assign error_negated_i = error_negated_i_now;
+            assign error_negated_q = error_negated_q_now;
+        end
+    endgenerate
 
     // SCALED ERRORS
     wire signed [8:0] step_ff       = {1'b0, mu_ff};
@@ -349,6 +417,7 @@ module dfe_combine #(
 
     // ROTATED SCALED ERRORS
     // The symbol lanes rotate the scaled error by -k for each tap, so its 45-degree step is made once here.
+    // The unrotated forms are registered beside it, so the lanes see one set for a whole slot.
     wire [19:0] replica_difference  = {scaled_replica_i[18], scaled_replica_i} - {scaled_replica_q[18], scaled_replica_q};
     wire [19:0] replica_total       = {scaled_replica_i[18], scaled_replica_i} + {scaled_replica_q[18], scaled_replica_q};
     wire [19:0] feedback_difference = {scaled_feedback_i[18], scaled_feedback_i} - {scaled_feedback_q[18], scaled_feedback_q};
@@ -360,19 +429,27 @@ module dfe_combine #(
     wire [27:0] feedback_g_scaled   = scale_181_error(feedback_total);
     /* verilator lint_on UNUSEDSIGNAL */
 
+    reg [18:0] replica_i;
+    reg [18:0] replica_q;
     reg [19:0] replica_h;
     reg [19:0] replica_g;
+    reg [18:0] feedback_i;
+    reg [18:0] feedback_q;
     reg [19:0] feedback_h;
     reg [19:0] feedback_g;
 
     always @(posedge clk) begin
+        replica_i  <= scaled_replica_i;
+        replica_q  <= scaled_replica_q;
         replica_h  <= replica_h_scaled[27:8];
         replica_g  <= replica_g_scaled[27:8];
+        feedback_i <= scaled_feedback_i;
+        feedback_q <= scaled_feedback_q;
         feedback_h <= feedback_h_scaled[27:8];
         feedback_g <= feedback_g_scaled[27:8];
     end
 
-    assign error_replica  = {replica_g, replica_h, scaled_replica_q, scaled_replica_i};
-    assign error_feedback = {feedback_g, feedback_h, scaled_feedback_q, scaled_feedback_i};
+    assign error_replica  = {replica_g, replica_h, replica_q, replica_i};
+    assign error_feedback = {feedback_g, feedback_h, feedback_q, feedback_i};
 
 endmodule

@@ -1,8 +1,9 @@
 // Feedforward lane: coefficient bank, sample segment, forward product and LMS update.
 module dfe_sample_lane #(
-    parameter TAPS      = 8,
-    parameter ADDR_BITS = 8,
-    parameter UNITY_TAP = 8                       // tap set to 16384 + j0 by an initialization, TAPS for none
+    parameter TAPS        = 12,
+    parameter ADDR_BITS   = 9,
+    parameter UNITY_TAP   = 12,                   // tap set to 16384 + j0 by an initialization, TAPS for none
+    parameter DELAY_SLOTS = 1                     // slots from a read to the write-back that applies its error
 ) (
     input                  clk,
     input                  test_enable,
@@ -17,7 +18,10 @@ module dfe_sample_lane #(
     input  [31:0]          sample_in,             // {older, newer} sample, each {Q, I}
     output [31:0]          sample_out,
     input  [1:0]           update_shift,          // live shifts since the slot whose error is applied
+    // The one-slot schedule takes the scaled error straight from the combiner's register.
+    /* verilator lint_off UNUSEDSIGNAL */
     input                  error_load,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  [37:0]          error,                 // scaled error {Q, I}
     output [55:0]          lane_sum               // {Q, I}
 );
@@ -26,6 +30,10 @@ module dfe_sample_lane #(
     localparam INDEX_BITS = TAP_BITS + 1;
     localparam ENTRIES    = TAPS + 4;
     localparam [TAPS-1:0] UNITY_MASK = (UNITY_TAP < TAPS) ? ({{(TAPS-1){1'b0}}, 1'b1} << UNITY_TAP) : {TAPS{1'b0}};
+
+    // With a one-slot delay the scaled error is ready five cycles after the operands of tap 0 of the
+    // write-back slot, so the update operands of every tap are taken that much later.
+    localparam UPDATE_HOLD = (DELAY_SLOTS == 1) ? 5 : 0;
 
     // Radix-4 Booth recoding of an 8-bit sample into four digits, each {negative, two, one},
     // from the bits {s[2j+1], s[2j], s[2j-1]}. It is made in the operand stage.
@@ -190,8 +198,37 @@ module dfe_sample_lane #(
 
     assign sample_out = segment[16*TAPS-1:16*TAPS-32];
 
+    // UPDATE HOLD
+    // The tap number and the coefficient of a read wait here for the scaled error.
+    wire [TAP_BITS-1:0] update_tap;
+    wire [31:0]         held_coefficient;
+    reg  [31:0]         operand_coefficient;
+
+    generate
+        if (UPDATE_HOLD > 0) begin : update_line
+            reg [TAP_BITS*UPDATE_HOLD-1:0] tap_line;
+            reg [32*UPDATE_HOLD-1:0]       coefficient_line;
+            integer                        stage;
+
+            always @(posedge gated_clk) begin
+                tap_line[TAP_BITS-1:0] <= data_tap;
+                coefficient_line[31:0] <= operand_coefficient;
+                for (stage = 1; stage < UPDATE_HOLD; stage = stage + 1) begin
+                    tap_line[TAP_BITS*stage +: TAP_BITS] <= tap_line[TAP_BITS*(stage-1) +: TAP_BITS];
+                    coefficient_line[32*stage +: 32]     <= coefficient_line[32*(stage-1) +: 32];
+                end
+            end
+
+            assign update_tap       = tap_line[TAP_BITS*UPDATE_HOLD-1 -: TAP_BITS];
+            assign held_coefficient = coefficient_line[32*UPDATE_HOLD-1 -: 32];
+        end else begin : update_now
+            assign update_tap       = data_tap;
+            assign held_coefficient = operand_coefficient;
+        end
+    endgenerate
+
     wire [INDEX_BITS-1:0] forward_index = {1'b0, data_tap};
-    wire [INDEX_BITS-1:0] update_index  = forward_index + {{(INDEX_BITS-3){1'b0}}, slot_update_shift, 1'b0};
+    wire [INDEX_BITS-1:0] update_index  = {1'b0, update_tap} + {{(INDEX_BITS-3){1'b0}}, slot_update_shift, 1'b0};
 
     wire [15:0] forward_sample = segment[16*forward_index +: 16];
     wire [15:0] update_sample  = segment[16*update_index +: 16];
@@ -203,7 +240,6 @@ module dfe_sample_lane #(
     // OPERANDS
     reg                operand_valid;
     reg [TAP_BITS-1:0] operand_tap;
-    reg [31:0]         operand_coefficient;
     reg [11:0]         operand_forward_i;
     reg [11:0]         operand_forward_q;
     reg [11:0]         operand_update_i;
@@ -222,14 +258,6 @@ module dfe_sample_lane #(
     // The first product stage sums the low two Booth digits and the high two separately.
     wire [15:0] coefficient_i = operand_coefficient[15:0];
     wire [15:0] coefficient_q = operand_coefficient[31:16];
-
-    reg  [37:0] slot_error;
-    wire [18:0] error_i = slot_error[18:0];
-    wire [18:0] error_q = slot_error[37:19];
-
-    always @(posedge gated_clk)
-        if (error_load)
-            slot_error <= error;
 
     // FORWARD PRODUCT
     wire [20:0] forward_i_high_sum = booth_pair_16(coefficient_i, operand_forward_i[11:6], coefficient_q, operand_forward_q[11:6], 1'b1);
@@ -282,6 +310,26 @@ module dfe_sample_lane #(
 
     assign lane_sum = {sum_q, sum_i};
 
+    // SCALED ERROR
+    wire [37:0] slot_error;
+
+    generate
+        if (DELAY_SLOTS == 2) begin : error_register
+            reg [37:0] error_held;
+
+            always @(posedge gated_clk)
+                if (error_load)
+                    error_held <= error;
+
+            assign slot_error = error_held;
+        end else begin : error_direct
+            assign slot_error = error;
+        end
+    endgenerate
+
+    wire [18:0] error_i = slot_error[18:0];
+    wire [18:0] error_q = slot_error[37:19];
+
     // UPDATE PRODUCT
     wire [23:0] update_i_high_sum = booth_pair_19(error_i, operand_update_i[11:6], error_q, operand_update_q[11:6], 1'b0);
     wire [23:0] update_i_low_sum  = booth_pair_19(error_i, operand_update_i[5:0], error_q, operand_update_q[5:0], 1'b0);
@@ -292,37 +340,47 @@ module dfe_sample_lane #(
     reg [23:0] update_i_low_part;
     reg [23:0] update_q_high_part;
     reg [23:0] update_q_low_part;
-    reg [31:0] partial_coefficient;
+    reg [31:0] update_coefficient;
 
     always @(posedge gated_clk) begin
-        update_i_high_part  <= update_i_high_sum;
-        update_i_low_part   <= update_i_low_sum;
-        update_q_high_part  <= update_q_high_sum;
-        update_q_low_part   <= update_q_low_sum;
-        partial_coefficient <= operand_coefficient;
-    end
-
-    // Rounded by 2^12 and floored by 2^13; the low bits only carry into the result.
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [27:0] update_i_rounding = {update_i_high_part, 4'd0} + {{4{update_i_low_part[23]}}, update_i_low_part} + 28'd4096;
-    wire [27:0] update_q_rounding = {update_q_high_part, 4'd0} + {{4{update_q_low_part[23]}}, update_q_low_part} + 28'd4096;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    reg [14:0] update_i;
-    reg [14:0] update_q;
-    reg [31:0] product_coefficient;
-
-    always @(posedge gated_clk) begin
-        update_i            <= update_i_rounding[27:13];
-        update_q            <= update_q_rounding[27:13];
-        product_coefficient <= partial_coefficient;
+        update_i_high_part <= update_i_high_sum;
+        update_i_low_part  <= update_i_low_sum;
+        update_q_high_part <= update_q_high_sum;
+        update_q_low_part  <= update_q_low_sum;
+        update_coefficient <= held_coefficient;
     end
 
     // SATURATING ADD
-    wire [16:0] updated_i = {product_coefficient[15], product_coefficient[15:0]} + {{2{update_i[14]}}, update_i};
-    wire [16:0] updated_q = {product_coefficient[31], product_coefficient[31:16]} + {{2{update_q[14]}}, update_q};
-    wire [15:0] saturated_i = (updated_i[16] != updated_i[15]) ? {updated_i[16], {15{~updated_i[16]}}} : updated_i[15:0];
-    wire [15:0] saturated_q = (updated_q[16] != updated_q[15]) ? {updated_q[16], {15{~updated_q[16]}}} : updated_q[15:0];
+    // The coefficient enters the product's final sum at 2^13, so the rounding, the floor and the
+    // addition share one carry chain. The low bits only carry into the result.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [29:0] updated_i = {update_coefficient[15], update_coefficient[15:0], 13'd0}
+                          + {{2{update_i_high_part[23]}}, update_i_high_part, 4'd0}
+                          + {{6{update_i_low_part[23]}}, update_i_low_part}
+                          + 30'd4096;
+    wire [29:0] updated_q = {update_coefficient[31], update_coefficient[31:16], 13'd0}
+                          + {{2{update_q_high_part[23]}}, update_q_high_part, 4'd0}
+                          + {{6{update_q_low_part[23]}}, update_q_low_part}
+                          + 30'd4096;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [15:0] saturated_i = (updated_i[29] != updated_i[28]) ? {updated_i[29], {15{~updated_i[29]}}} : updated_i[28:13];
+    wire [15:0] saturated_q = (updated_q[29] != updated_q[28]) ? {updated_q[29], {15{~updated_q[29]}}} : updated_q[28:13];
+
+    // The two-slot schedule has a spare cycle before the write-back.
+    wire [31:0] update_word;
+
+    generate
+        if (DELAY_SLOTS == 2) begin : word_register
+            reg [31:0] word;
+
+            always @(posedge gated_clk)
+                word <= {saturated_q, saturated_i};
+
+            assign update_word = word;
+        end else begin : word_direct
+            assign update_word = {saturated_q, saturated_i};
+        end
+    endgenerate
 
     wire [31:0] init_word = UNITY_MASK[write_addr[TAP_BITS-1:0]] ? 32'h0000_4000 : 32'd0;
 
@@ -339,7 +397,7 @@ module dfe_sample_lane #(
             bank_read_addr    <= read_addr;
             bank_write_enable <= write_enable;
             bank_write_addr   <= write_addr;
-            bank_write_data   <= write_init ? init_word : {saturated_q, saturated_i};
+            bank_write_data   <= write_init ? init_word : update_word;
         end
 
 endmodule

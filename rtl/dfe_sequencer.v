@@ -1,8 +1,9 @@
 // Burst sequencer: header, prologue, slot cadence, drain, halt and coefficient initialization.
 module dfe_sequencer #(
-    parameter TAPS      = 8,
-    parameter ADDR_BITS = 8,
-    parameter B1_TAP    = 0                       // tap of b1 in its lane
+    parameter TAPS        = 12,
+    parameter ADDR_BITS   = 9,
+    parameter B1_TAP      = 8,                    // tap of b1 in its lane
+    parameter DELAY_SLOTS = 1                     // slots from a read to the write-back that applies its error
 ) (
     input                      clk,
     input                      rst_n,
@@ -64,13 +65,30 @@ module dfe_sequencer #(
 
     localparam TAP_BITS = ADDR_BITS - 5;
 
-    localparam integer LAST  = TAPS - 1;
-    localparam integer LEAD  = TAPS - 2;
-    localparam integer FRONT = (B1_TAP + 2 > 7) ? B1_TAP + 2 : 7;
+    localparam integer LAST = TAPS - 1;
+    localparam integer LEAD = TAPS - 2;
 
-    localparam [TAP_BITS-1:0] LAST_PHASE  = LAST[TAP_BITS-1:0];
-    localparam [TAP_BITS-1:0] LEAD_PHASE  = LEAD[TAP_BITS-1:0];
-    localparam [TAP_BITS-1:0] FRONT_PHASE = FRONT[TAP_BITS-1:0];
+    // Phase of the next slot in which a slot's decision is registered (T+15 or T+18).
+    localparam integer DECIDED = (DELAY_SLOTS == 2) ? 7 : 6;
+    localparam integer FRONT   = (B1_TAP + 2 > DECIDED) ? B1_TAP + 2 : DECIDED;
+
+    // Tap k is written back WRITE_LAG cycles after its read, so its port A request leaves here at
+    // phase k + WRITE_PHASE of the read's slot, wrapping into the next slot.
+    localparam integer WRITE_LAG   = (DELAY_SLOTS == 2) ? 6 : 10;
+    localparam integer WRITE_PHASE = WRITE_LAG - 2;
+    localparam integer WRITE_WRAP  = TAPS - WRITE_PHASE;
+    localparam integer TAIL        = WRITE_PHASE - 1;
+
+    // Last phase of a slot whose update_shift serves a tap read after that slot's own shift.
+    localparam integer SHIFTED = WRITE_LAG - 6;
+
+    localparam [TAP_BITS-1:0] LAST_PHASE    = LAST[TAP_BITS-1:0];
+    localparam [TAP_BITS-1:0] LEAD_PHASE    = LEAD[TAP_BITS-1:0];
+    localparam [TAP_BITS-1:0] FRONT_PHASE   = FRONT[TAP_BITS-1:0];
+    localparam [TAP_BITS-1:0] WRITE_START   = WRITE_PHASE[TAP_BITS-1:0];
+    localparam [TAP_BITS-1:0] WRAP_OFFSET   = WRITE_WRAP[TAP_BITS-1:0];
+    localparam [TAP_BITS-1:0] TAIL_PHASE    = TAIL[TAP_BITS-1:0];
+    localparam [TAP_BITS-1:0] SHIFTED_PHASE = SHIFTED[TAP_BITS-1:0];
 
     localparam [2:0] STATE_HALTED   = 3'd0;
     localparam [2:0] STATE_IDLE     = 3'd1;
@@ -158,7 +176,7 @@ module dfe_sequencer #(
     wire live_now    = symbol_slot & ring_head_valid & holding_full;
     wire last_symbol = live_now & (symbols_done + 13'd1 == symbol_count);
     wire slot_end    = in_slots & (phase == LAST_PHASE);
-    wire tail_end    = in_slots & (kind_current == KIND_NONE) & (phase == 3);
+    wire tail_end    = in_slots & (kind_current == KIND_NONE) & (phase == TAIL_PHASE);
 
     assign ring_pop   = prologue_pop | live_now;
     assign ring_flush = halted;
@@ -319,6 +337,21 @@ module dfe_sequencer #(
         end
 
     // SLOT CADENCE
+    // A lane reads the update regressor two cycles after update_shift leaves here. With one slot of
+    // delay that is seven cycles after the write-back's read, so taps 7 to 11 are read after the
+    // next slot's shift and count it too.
+    reg [1:0] update_shift_next;
+
+    always @(*)
+        if (DELAY_SLOTS == 2)
+            update_shift_next = slot_start ? {1'b0, live_current} + {1'b0, live_now} : update_shift;
+        else if (phase == {TAP_BITS{1'b0}})
+            update_shift_next = {1'b0, live_current} + {1'b0, live_now};
+        else if (phase <= SHIFTED_PHASE)
+            update_shift_next = {1'b0, live_previous} + {1'b0, live_current};
+        else
+            update_shift_next = {1'b0, live_current};
+
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             phase                 <= {TAP_BITS{1'b0}};
@@ -363,14 +396,14 @@ module dfe_sequencer #(
                 tag_symbol_current    <= preamble_symbol;
                 tag_preamble_previous <= tag_preamble_current;
                 tag_symbol_previous   <= tag_symbol_current;
-                update_shift          <= {1'b0, live_current} + {1'b0, live_now};
                 decision_from_last    <= live_current;
                 case (kind_current)
                     KIND_SYMBOL:      kind_next <= last_symbol ? KIND_DRAIN_FIRST : KIND_SYMBOL;
-                    KIND_DRAIN_FIRST: kind_next <= KIND_DRAIN_LAST;
+                    KIND_DRAIN_FIRST: kind_next <= (DELAY_SLOTS == 2) ? KIND_DRAIN_LAST : KIND_NONE;
                     default:          kind_next <= KIND_NONE;
                 endcase
             end
+            update_shift <= update_shift_next;
             if (live_now) begin
                 symbols_done   <= symbols_done + 13'd1;
                 preamble_state <= preamble_step_3;
@@ -399,15 +432,17 @@ module dfe_sequencer #(
         end
 
     // BANK REQUESTS
-    // Tap k of a slot is read at its cycle k and written back six cycles later.
-    wire                read_wraps   = (phase >= LEAD_PHASE);
-    wire [TAP_BITS-1:0] read_tap     = read_wraps ? phase - LEAD_PHASE : phase + 2;
-    wire                read_slot    = read_wraps ? (kind_next != KIND_NONE) : (kind_current != KIND_NONE);
-    wire                write_wraps  = (phase < 4);
-    wire [TAP_BITS-1:0] write_tap    = write_wraps ? phase + LEAD_PHASE - 2 : phase - 4;
-    wire                write_update = write_wraps ? update_previous : update_current;
-    wire                in_init      = (state == STATE_INIT) & ~halt_request;
-    wire                in_cadence   = in_slots & ~halt_request;
+    // Tap k of a slot is read at its cycle k and written back WRITE_LAG cycles later.
+    wire                read_wraps    = (phase >= LEAD_PHASE);
+    wire [TAP_BITS-1:0] read_tap      = read_wraps ? phase - LEAD_PHASE : phase + 2;
+    wire                read_slot     = read_wraps ? (kind_next != KIND_NONE) : (kind_current != KIND_NONE);
+    wire                write_wraps   = (phase < WRITE_START);
+    wire [TAP_BITS-1:0] write_tap     = write_wraps ? phase + WRAP_OFFSET : phase - WRITE_START;
+    wire                write_current = (DELAY_SLOTS == 2) ? update_current : live_previous;
+    wire                write_wrapped = (DELAY_SLOTS == 2) ? update_previous : update_current;
+    wire                write_update  = write_wraps ? write_wrapped : write_current;
+    wire                in_init       = (state == STATE_INIT) & ~halt_request;
+    wire                in_cadence    = in_slots & ~halt_request;
 
     always @(posedge clk)
         if (bank_hold) begin

@@ -1,10 +1,11 @@
 // Replica and feedback lane: coefficient bank, symbol segments, rotation product and LMS update.
 module dfe_symbol_lane #(
-    parameter TAPS       = 8,
-    parameter ADDR_BITS  = 8,
-    parameter TAP_SOURCE = 8'h00,                 // per tap: 1 decision line, 0 reference line
-    parameter TAP_CLASS  = 8'h00,                 // per tap: 1 feedback error, 0 replica error
-    parameter HOLDS_B1   = 0                      // the first decision tap is b1
+    parameter TAPS        = 12,
+    parameter ADDR_BITS   = 9,
+    parameter TAP_SOURCE  = 12'h000,              // per tap: 1 decision line, 0 reference line
+    parameter TAP_CLASS   = 12'h000,              // per tap: 1 feedback error, 0 replica error
+    parameter HOLDS_B1    = 0,                    // the first decision tap is b1
+    parameter DELAY_SLOTS = 1                     // slots from a read to the write-back that applies its error
 ) (
     input                  clk,
     input                  test_enable,
@@ -27,7 +28,10 @@ module dfe_symbol_lane #(
     /* verilator lint_on UNUSEDSIGNAL */
     output [3:0]           decision_out,
     input  [1:0]           update_shift,          // live shifts since the slot whose error is applied
+    // The one-slot schedule takes the scaled errors straight from the combiner's registers.
+    /* verilator lint_off UNUSEDSIGNAL */
     input                  error_load,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  [77:0]          error_replica,         // {g, h, Q, I} of the scaled error
     input  [77:0]          error_feedback,
     output [41:0]          lane_sum,              // {Q, I}
@@ -35,6 +39,10 @@ module dfe_symbol_lane #(
 );
 
     localparam TAP_BITS = ADDR_BITS - 5;
+
+    // With a one-slot delay the scaled error is ready five cycles after the operands of tap 0 of the
+    // write-back slot, so the update operands of every tap are taken that much later.
+    localparam UPDATE_HOLD = (DELAY_SLOTS == 1) ? 5 : 0;
 
     function [24:0] scale_181;
         input [16:0] value;
@@ -208,6 +216,35 @@ module dfe_symbol_lane #(
     always @(posedge gated_clk)
         slot_update_shift <= update_shift;
 
+    // UPDATE HOLD
+    // The tap number and the coefficient of a read wait here for the scaled error.
+    wire [TAP_BITS-1:0] update_tap;
+    wire [31:0]         held_coefficient;
+    reg  [31:0]         operand_coefficient;
+
+    generate
+        if (UPDATE_HOLD > 0) begin : update_line
+            reg [TAP_BITS*UPDATE_HOLD-1:0] tap_line;
+            reg [32*UPDATE_HOLD-1:0]       coefficient_line;
+            integer                        stage;
+
+            always @(posedge gated_clk) begin
+                tap_line[TAP_BITS-1:0] <= data_tap;
+                coefficient_line[31:0] <= operand_coefficient;
+                for (stage = 1; stage < UPDATE_HOLD; stage = stage + 1) begin
+                    tap_line[TAP_BITS*stage +: TAP_BITS] <= tap_line[TAP_BITS*(stage-1) +: TAP_BITS];
+                    coefficient_line[32*stage +: 32]     <= coefficient_line[32*(stage-1) +: 32];
+                end
+            end
+
+            assign update_tap       = tap_line[TAP_BITS*UPDATE_HOLD-1 -: TAP_BITS];
+            assign held_coefficient = coefficient_line[32*UPDATE_HOLD-1 -: 32];
+        end else begin : update_now
+            assign update_tap       = data_tap;
+            assign held_coefficient = operand_coefficient;
+        end
+    endgenerate
+
     // OPERANDS
     // I - Q and I + Q for the 45-degree step are formed here, ahead of the constant multiply.
     wire [16:0] data_difference = {data_coefficient[15], data_coefficient[15:0]} - {data_coefficient[31], data_coefficient[31:16]};
@@ -215,20 +252,21 @@ module dfe_symbol_lane #(
 
     reg                operand_valid;
     reg [TAP_BITS-1:0] operand_tap;
-    reg [31:0]         operand_coefficient;
     reg [16:0]         operand_difference;
     reg [16:0]         operand_total;
     reg [3:0]          operand_forward;
     reg [3:0]          operand_update;
+    reg                operand_update_feedback;
 
     always @(posedge gated_clk) begin
-        operand_valid       <= data_valid;
-        operand_tap         <= data_tap;
-        operand_coefficient <= data_coefficient;
-        operand_difference  <= data_difference;
-        operand_total       <= data_total;
-        operand_forward     <= forward_choices[4*data_tap +: 4] & {~EXCLUDE_MASK[data_tap], 3'b111};
-        operand_update      <= update_choices[12*data_tap + 4*slot_update_shift +: 4];
+        operand_valid           <= data_valid;
+        operand_tap             <= data_tap;
+        operand_coefficient     <= data_coefficient;
+        operand_difference      <= data_difference;
+        operand_total           <= data_total;
+        operand_forward         <= forward_choices[4*data_tap +: 4] & {~EXCLUDE_MASK[data_tap], 3'b111};
+        operand_update          <= update_choices[12*update_tap + 4*slot_update_shift +: 4];
+        operand_update_feedback <= TAP_CLASS[update_tap];
     end
 
     // FORWARD ROTATION
@@ -317,33 +355,47 @@ module dfe_symbol_lane #(
         end
     endgenerate
 
-    // UPDATE
-    // The rotated scaled errors arrive one cycle after the raw ones, so they are taken a cycle later.
-    reg        error_load_late;
-    reg [77:0] slot_error_replica;
-    reg [77:0] slot_error_feedback;
+    // SCALED ERRORS
+    wire [77:0] slot_error_replica;
+    wire [77:0] slot_error_feedback;
 
-    always @(posedge gated_clk) begin
-        error_load_late <= error_load;
-        if (error_load_late) begin
-            slot_error_replica  <= error_replica;
-            slot_error_feedback <= error_feedback;
+    generate
+        if (DELAY_SLOTS == 2) begin : error_register
+            // The rotated scaled errors arrive one cycle after the raw ones, so they are taken a cycle later.
+            reg        error_load_late;
+            reg [77:0] replica_held;
+            reg [77:0] feedback_held;
+
+            always @(posedge gated_clk) begin
+                error_load_late <= error_load;
+                if (error_load_late) begin
+                    replica_held  <= error_replica;
+                    feedback_held <= error_feedback;
+                end
+            end
+
+            assign slot_error_replica  = replica_held;
+            assign slot_error_feedback = feedback_held;
+        end else begin : error_direct
+            assign slot_error_replica  = error_replica;
+            assign slot_error_feedback = error_feedback;
         end
-    end
+    endgenerate
 
-    reg                update_valid;
-    reg [TAP_BITS-1:0] update_tap;
-    reg [2:0]          update_code;
-    reg [31:0]         update_coefficient;
+    // UPDATE
+    reg        update_valid;
+    reg        update_feedback;
+    reg [2:0]  update_code;
+    reg [31:0] update_coefficient;
 
     always @(posedge gated_clk) begin
         update_valid       <= operand_update[3];
-        update_tap         <= operand_tap;
+        update_feedback    <= operand_update_feedback;
         update_code        <= 3'd0 - operand_update[2:0];
-        update_coefficient <= operand_coefficient;
+        update_coefficient <= held_coefficient;
     end
 
-    wire [77:0] tap_error = TAP_CLASS[update_tap] ? slot_error_feedback : slot_error_replica;
+    wire [77:0] tap_error = update_feedback ? slot_error_feedback : slot_error_replica;
     wire [19:0] error_i   = {tap_error[18], tap_error[18:0]};
     wire [19:0] error_q   = {tap_error[37], tap_error[37:19]};
     wire [19:0] error_h   = tap_error[57:38];
@@ -352,30 +404,44 @@ module dfe_symbol_lane #(
     wire [19:0] error_y   = update_code[0] ? error_g : error_q;
     wire [19:0] turned_i  = update_code[1] ? error_y : error_x;
     wire [19:0] turned_q  = update_code[1] ? error_x : error_y;
-    wire        negate_i  = update_code[1] ^ update_code[2];
-    wire        negate_q  = update_code[2];
+    wire        negate_i  = update_valid & (update_code[1] ^ update_code[2]);
+    wire        negate_q  = update_valid & update_code[2];
 
-    // Rounded by 2^6 and floored by 2^7; the low bits only carry into the result.
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [20:0] rounding_i = (negate_i ? 21'd0 - {turned_i[19], turned_i} : {turned_i[19], turned_i}) + 21'd64;
-    wire [20:0] rounding_q = (negate_q ? 21'd0 - {turned_q[19], turned_q} : {turned_q[19], turned_q}) + 21'd64;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    reg [13:0] update_i;
-    reg [13:0] update_q;
-    reg [31:0] rounded_coefficient;
-
-    always @(posedge gated_clk) begin
-        update_i            <= update_valid ? rounding_i[20:7] : 14'd0;
-        update_q            <= update_valid ? rounding_q[20:7] : 14'd0;
-        rounded_coefficient <= update_coefficient;
-    end
+    // An empty decision entry adds nothing, which leaves the coefficient as read.
+    wire [19:0] term_i = turned_i & {20{update_valid}};
+    wire [19:0] term_q = turned_q & {20{update_valid}};
 
     // SATURATING ADD
-    wire [16:0] updated_i = {rounded_coefficient[15], rounded_coefficient[15:0]} + {{3{update_i[13]}}, update_i};
-    wire [16:0] updated_q = {rounded_coefficient[31], rounded_coefficient[31:16]} + {{3{update_q[13]}}, update_q};
-    wire [15:0] saturated_i = (updated_i[16] != updated_i[15]) ? {updated_i[16], {15{~updated_i[16]}}} : updated_i[15:0];
-    wire [15:0] saturated_q = (updated_q[16] != updated_q[15]) ? {updated_q[16], {15{~updated_q[16]}}} : updated_q[15:0];
+    // The coefficient enters at 2^7, so the negation, the rounding, the floor and the addition
+    // share one carry chain. The low bits only carry into the result.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [23:0] updated_i = {update_coefficient[15], update_coefficient[15:0], 7'd0}
+                          + {{4{term_i[19] ^ negate_i}}, term_i ^ {20{negate_i}}}
+                          + {17'd0, 7'd64}
+                          + {23'd0, negate_i};
+    wire [23:0] updated_q = {update_coefficient[31], update_coefficient[31:16], 7'd0}
+                          + {{4{term_q[19] ^ negate_q}}, term_q ^ {20{negate_q}}}
+                          + {17'd0, 7'd64}
+                          + {23'd0, negate_q};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [15:0] saturated_i = (updated_i[23] != updated_i[22]) ? {updated_i[23], {15{~updated_i[23]}}} : updated_i[22:7];
+    wire [15:0] saturated_q = (updated_q[23] != updated_q[22]) ? {updated_q[23], {15{~updated_q[23]}}} : updated_q[22:7];
+
+    // The two-slot schedule has a spare cycle before the write-back.
+    wire [31:0] update_word;
+
+    generate
+        if (DELAY_SLOTS == 2) begin : word_register
+            reg [31:0] word;
+
+            always @(posedge gated_clk)
+                word <= {saturated_q, saturated_i};
+
+            assign update_word = word;
+        end else begin : word_direct
+            assign update_word = {saturated_q, saturated_i};
+        end
+    endgenerate
 
     // BANK PORTS
     always @(posedge gated_clk)
@@ -390,7 +456,7 @@ module dfe_symbol_lane #(
             bank_read_addr    <= read_addr;
             bank_write_enable <= write_enable;
             bank_write_addr   <= write_addr;
-            bank_write_data   <= write_init ? 32'd0 : {saturated_q, saturated_i};
+            bank_write_data   <= write_init ? 32'd0 : update_word;
         end
 
 endmodule

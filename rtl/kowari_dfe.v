@@ -1,6 +1,6 @@
 // Interference canceller and decision-feedback equalizer of the hub's burst demodulator.
 module kowari_dfe #(
-    parameter LANES = 9
+    parameter LANES = 6
 ) (
     input         clk_core,
     input         clk_smp,
@@ -39,6 +39,10 @@ module kowari_dfe #(
     localparam B1_TAP       = 32 % TAPS;
     localparam UNITY_LANE   = 12 / TAPS;
     localparam UNITY_TAP    = 12 % TAPS;
+
+    // A 12-cycle slot holds the whole update chain, so its write-back comes one slot after the read.
+    // Eight-cycle slots need two.
+    localparam DELAY_SLOTS  = (TAPS >= 12) ? 1 : 2;
 
     // Symbol taps run a0..a31 then b1..b16 across the symbol lanes.
     function [TAPS-1:0] feedback_taps;
@@ -216,9 +220,10 @@ module kowari_dfe #(
     wire [7:0]           burst_mu_feedback;
 
     dfe_sequencer #(
-        .TAPS      (TAPS),
-        .ADDR_BITS (ADDR_BITS),
-        .B1_TAP    (B1_TAP)
+        .TAPS        (TAPS),
+        .ADDR_BITS   (ADDR_BITS),
+        .B1_TAP      (B1_TAP),
+        .DELAY_SLOTS (DELAY_SLOTS)
     ) u_sequencer (
         .clk                 (clk_core),
         .rst_n               (core_rst_n),
@@ -306,9 +311,10 @@ module kowari_dfe #(
             end
 
             dfe_sample_lane #(
-                .TAPS      (TAPS),
-                .ADDR_BITS (ADDR_BITS),
-                .UNITY_TAP ((i == UNITY_LANE) ? UNITY_TAP : TAPS)
+                .TAPS        (TAPS),
+                .ADDR_BITS   (ADDR_BITS),
+                .UNITY_TAP   ((i == UNITY_LANE) ? UNITY_TAP : TAPS),
+                .DELAY_SLOTS (DELAY_SLOTS)
             ) u_lane (
                 .clk          (clk_core),
                 .test_enable  (scan_en),
@@ -348,11 +354,12 @@ module kowari_dfe #(
             end
 
             dfe_symbol_lane #(
-                .TAPS       (TAPS),
-                .ADDR_BITS  (ADDR_BITS),
-                .TAP_SOURCE (FEEDBACK),
-                .TAP_CLASS  (FEEDBACK),
-                .HOLDS_B1   ((i == B1_LANE) ? 1 : 0)
+                .TAPS        (TAPS),
+                .ADDR_BITS   (ADDR_BITS),
+                .TAP_SOURCE  (FEEDBACK),
+                .TAP_CLASS   (FEEDBACK),
+                .HOLDS_B1    ((i == B1_LANE) ? 1 : 0),
+                .DELAY_SLOTS (DELAY_SLOTS)
             ) u_lane (
                 .clk             (clk_core),
                 .test_enable     (scan_en),
@@ -384,7 +391,8 @@ module kowari_dfe #(
     // COMBINER
     dfe_combine #(
         .SAMPLE_LANES (SAMPLE_LANES),
-        .SYMBOL_LANES (SYMBOL_LANES)
+        .SYMBOL_LANES (SYMBOL_LANES),
+        .DELAY_SLOTS  (DELAY_SLOTS)
     ) u_combine (
         .clk                 (clk_core),
         .rst_n               (core_rst_n),
