@@ -52,8 +52,8 @@ scaled error of its own class.
 built six lanes, the model keeps the nine-lane one that the RTL still
 elaborates for sizing: eight taps a lane, b1 at tap 0 of symbol lane 4, a
 two-slot delay and two drain slots. With ``LANES`` set to 9 the generator
-writes the nine-lane cases, and these match the files that passed the
-nine-lane RTL byte for byte. The committed cases are for six lanes.
+writes the nine-lane cases, and these pass the nine-lane RTL. The committed
+cases are for six lanes.
 
 The model checks the widths that the specification gives (x and q in 23 bits,
 e in 11, scaled errors in 19) and stops with an error if a value leaves its
@@ -62,13 +62,14 @@ counts every y component clipped to [-512, 511] and every coefficient
 component clipped at write-back, by tap class, component and sign.
 
 ``KowariDfe`` holds what lives between bursts: the registers, the sticky
-STATUS bits, the pending INIT marks, BURST_COUNT, EMPTY_SLOTS and one set per
-remote. A set is unknown after power-up and after a burst that a halt cut
-short, and the model refuses to run a burst on an unknown set, so the
-generator must INIT it first. Marked sets are written at once when the block is
-armed, and at the ARM otherwise. Because the generator runs every burst to its
-end as it queues it, an INIT written while a burst is in flight lands after
-that burst in the model, as it does in the block.
+STATUS bits, the pending INIT marks, BURST_COUNT, EMPTY_SLOTS, one set per
+remote, and the write pointer and occupancy of the receive ring. A set is
+unknown after power-up and after a burst that a halt cut short, and the model
+refuses to run a burst on an unknown set, so the generator must INIT it first.
+Marked sets are written at once when the block is armed, and at the ARM
+otherwise. Because the generator runs every burst to its end as it queues it,
+an INIT written while a burst is in flight lands after that burst in the model,
+as it does in the block.
 
 Stimulus
 ========
@@ -92,6 +93,18 @@ Each burst is built as the hub's receiver would see it:
 A burst may also bring its own outbound path, and it may be unshaped, with each
 symbol on its own even sample and nothing between. Only the saturation bursts
 use these.
+
+The slicer boundary burst in ``edges`` is not a scene burst. Its remote has
+adapted the replica class alone, so the feedforward set is still the initial
+one and the cursor sample moves x and q in steps of 16 (at unity 1024), while
+the replica terms give the low bits. Symbol by symbol, the generator chooses
+the reference r[n], which sets the parity of x, and the cursor sample s[2n],
+which puts x + jq on a chosen 8PSK boundary. The test of that boundary then
+just holds (0 <= t < 32) or just fails (-32 <= t < 0), where t is the test's
+left side in the form given by the specification. The 32 symbols cover every
+test, both rays of each boundary, both sides and both parities of x, at radii
+of 700 to 1400. Every step size is 0 in that burst, so the set does not move
+while the symbols pass.
 
 The step sizes are 128 for the feedforward and replica classes and 64 for
 feedback in most cases. The one-slot delay leaves room above them. With 255 in
@@ -123,6 +136,10 @@ bench's timing:
 - A cut burst queues all of its pairs and references but only the outputs
   before ``WAIT_OUTPUTS``, and the reset is followed by ``FIRST_CYCLE`` and
   ``FLUSH``.
+- A ``BLAST`` is sent only while no burst is in flight, and the next header
+  waits until an overflow has dropped the blasted pairs. The bench holds the
+  script until the last pair is sent, so the script then waits only 64
+  clk_core cycles, for the overflow flag to cross, before it reads STATUS.
 
 The generator also checks that each case really shows what it is meant to
 show. A burst that should see the last write-backs of an earlier burst, or an
@@ -131,6 +148,9 @@ The exact bursts with GAP records must differ from the same bursts with no
 empty slot. In the decision-only part, the model runs every burst over six
 random slot patterns, with up to 60 % of the symbols preceded by one to three
 empty slots. Every decision must equal the transmitted symbol in all of them.
+The ring fills of ``overflow`` must take the two top Gray bits of the read
+pointer, the lap bits of the full test, through all four values, and every
+symbol of the boundary burst must land in its window.
 
 ===============  ======= ======= ==========================================================
 case             records symbols exercises
@@ -142,10 +162,11 @@ qpsk              3200     954   QPSK, L = 40, 64, 100, 160, 250, 333 and 7, pre
 training         20417    6544   one remote, 8PSK, preamble 255 in a 1024-symbol burst,
                                  then four bursts of 1024 with preamble 32, then four
                                  faded remotes driven into coefficient saturation
-edges              950     186   L = 1, 2, 3 and 17, preamble longer than L, preamble 0,
+edges             1336     282   L = 1, 2, 3 and 17, preamble longer than L, preamble 0,
                                  BURST_LENGTH 0 and 0xFFF read back, a burst that
-                                 shows the drain of the 17-symbol burst, then an
-                                 overloaded burst that saturates y
+                                 shows the drain of the 17-symbol burst, an
+                                 overloaded burst that saturates y, then 8PSK symbols
+                                 on and next to every slicer boundary
 gaps              2516     736   GAP k = 1, 2 and 3 at n = 1, 2, 5, consecutive symbols and
                                  the last symbol, EMPTY_SLOTS, then SMP_PACE 1 with
                                  CHECK_MODE 1 on three quiet QPSK bursts (noise 0.004)
@@ -158,8 +179,10 @@ reset_core        1991     488   core reset after 40 outputs of 192, FIRST_CYCLE
 reset_smp         1645     409   sample-domain reset after 25 outputs of 128,
                                  FIRST_CYCLE 1, STATUS 0x0009, registers and counters
                                  kept, W1C, re-arm, exact bursts
-overflow           909     192   264 pairs blasted with no header, STATUS 0x0003, FLUSH,
-                                 W1C, re-arm, an exact burst
+overflow          1721     192   with no header, the ring filled to its room (STATUS
+                                 0x0000), then one pair more (0x0003), FLUSH, W1C and
+                                 re-arm, four times at read pointers in every quarter
+                                 of the 9-bit range, an exact burst after the second
 idle              1163     352   burst, WAIT_IDLE and 300 cycles, a burst of the same
                                  remote that depends on the last write-backs
 registers          508      72   reset values, all ones, zeros and two patterns through
@@ -169,7 +192,7 @@ registers          508      72   reset values, all ones, zeros and two patterns 
                                  and EMPTY_SLOTS after three bursts, EMPTY_SLOTS clear
 ===============  ======= ======= ==========================================================
 
-All eleven cases hold 14,333 burst symbols, against the budget of about
+All eleven cases hold 14,429 burst symbols, against the budget of about
 60,000. At 12 cycles of 8.5106 ns a symbol they take about 1.6 ms of simulated
 time in all, and training, the longest run, about 0.7 ms.
 
@@ -269,6 +292,6 @@ one is a single place in the code.
   reset sets SMP_RESET but not CORE_RESET, and it keeps BURST_COUNT and
   EMPTY_SLOTS along with the other registers.
 - A core reset clears any INIT mark (no case depends on it).
-- The overflow case sends 264 pairs rather than 257. Armed and idle, the read
-  side moves up to four pairs out of the SRAM into its prefetch buffer, so 257
-  pairs do not fill the ring.
+- A full ring holds 256 pairs in the SRAM. Armed, the read side also moves up
+  to four pairs out of the SRAM into its prefetch buffer, burst or not. So an
+  empty ring, armed and idle, takes 260 pairs, and the 261st overflows it.

@@ -31,6 +31,11 @@ PROLOGUE_REFERENCES = 31
 LEADING_SAMPLES = 12  # P[-6] holds s[-12]
 MAX_BURST_LENGTH = 4096
 
+# RECEIVE RING
+RING_PAIRS = 256
+POINTER_SPAN = 2 * RING_PAIRS  # ring pointers carry one lap bit
+PREFETCH_PAIRS = 4  # taken out of the SRAM by the read side while armed, burst or not
+
 # REGISTER MAP
 ID = 0x00
 CONTROL = 0x01
@@ -428,14 +433,44 @@ class KowariDfe:
         self.marked = set()
         self.burst_count = 0
         self.empty_slots = 0
+        self.clear_ring()
 
     def smp_reset(self):
         self.halted = True
         self.sticky |= SMP_RESET
+        self.clear_ring()
 
     def ring_overflow(self):
         self.halted = True
         self.sticky |= OVERFLOW
+        self.ring_held = 0
+
+    # receive ring
+    def clear_ring(self):
+        self.ring_written = 0  # write pointer
+        self.ring_held = 0     # pairs written and not yet taken by a burst, prefetched ones included
+
+    def ring_read_pointer(self):
+        return (self.ring_written - self.ring_held + min(self.ring_held, PREFETCH_PAIRS)) % POINTER_SPAN
+
+    def ring_room(self):
+        return RING_PAIRS + PREFETCH_PAIRS - self.ring_held
+
+    def blast(self, count):
+        """Pairs sent with no burst to take them. A pair beyond the ring's room overflows it."""
+        if self.halted:
+            return
+        written = min(count, self.ring_room())
+        self.ring_written = (self.ring_written + written) % POINTER_SPAN
+        self.ring_held += written
+        if written < count:
+            self.ring_overflow()
+
+    def pass_pairs(self, count):
+        # a burst's pairs go through the ring, which must hold none of another burst
+        if self.ring_held:
+            raise UnknownState(f"the ring holds {self.ring_held} pairs that no burst takes")
+        self.ring_written = (self.ring_written + count) % POINTER_SPAN
 
     # register port
     def write(self, address, data):
@@ -499,6 +534,7 @@ class KowariDfe:
         if self.halted:
             raise UnknownState("header sent to a halted block")
         result = run_burst(self.taps_of(remote), self.captured_config(), pairs, references, gaps, self.arrangement)
+        self.pass_pairs(len(pairs))
         if cut_after is None:
             self.banks[remote] = result.taps
             self.count_burst(result.empty_slots)

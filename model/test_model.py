@@ -2,8 +2,8 @@ import unittest
 
 from kowari_model import (
     ARM, ARRANGEMENTS, BUILT, BURST_LENGTH, CONTROL, FEEDBACK, ID, INIT, PREAMBLE_SEED, PSK_POINTS, REPLICA, STATUS,
-    BurstArithmetic, BurstConfig, KowariDfe, Taps, add_saturated, pack_output, pack_pair, preamble_symbols, rot,
-    run_burst, slice_8psk, slice_qpsk,
+    BurstArithmetic, BurstConfig, KowariDfe, Taps, UnknownState, add_saturated, pack_output, pack_pair,
+    preamble_symbols, rot, run_burst, slice_8psk, slice_qpsk,
 )
 from scene import Path, Scene, echo
 
@@ -250,6 +250,54 @@ class Registers(unittest.TestCase):
         block.write(ARM, 1)
         self.assertEqual(block.read(STATUS), 0x0000)
         self.assertEqual(block.banks[7], Taps.initial())
+
+
+class Ring(unittest.TestCase):
+    def armed_block(self):
+        block = KowariDfe()
+        block.write(STATUS, 0xFFFF)
+        block.write(ARM, 1)
+        return block
+
+    def test_room_and_overflow(self):
+        block = self.armed_block()
+        self.assertEqual(block.ring_room(), 260)
+        block.blast(260)
+        self.assertEqual(block.read(STATUS), 0x0000)
+        self.assertEqual(block.ring_read_pointer(), 4)
+        block.blast(1)
+        self.assertEqual(block.read(STATUS), 0x0003)
+
+        # the halt empties the ring, and the pointers keep their place
+        block.write(STATUS, 0xFFFF)
+        block.write(ARM, 1)
+        self.assertEqual(block.ring_room(), 260)
+        self.assertEqual(block.ring_read_pointer(), 260)
+        block.blast(259)
+        block.blast(1)
+        block.blast(1)
+        self.assertEqual(block.read(STATUS), 0x0003)
+        self.assertEqual(block.ring_read_pointer(), 8)
+
+    def test_halted_ring_drops_pairs(self):
+        block = KowariDfe()
+        block.blast(300)
+        self.assertEqual(block.read(STATUS), 0x0005)
+        self.assertEqual(block.ring_room(), 260)
+
+    def test_bursts_move_the_pointers_and_resets_clear_them(self):
+        block = self.armed_block()
+        block.pass_pairs(500)
+        block.pass_pairs(30)
+        self.assertEqual(block.ring_read_pointer(), 18)
+        block.smp_reset()
+        self.assertEqual(block.ring_read_pointer(), 0)
+
+    def test_burst_needs_an_empty_ring(self):
+        block = self.armed_block()
+        block.blast(10)
+        with self.assertRaises(UnknownState):
+            block.pass_pairs(20)
 
 
 if __name__ == "__main__":
