@@ -40,8 +40,24 @@ def read_netlist(path):
     return drivers, flops
 
 
+# The clock port behind a clock pin, through buffers, inverters and clock gates
+def clock_port(drivers, net):
+    for depth in range(64):
+        if net not in drivers:
+            return net
+        cell, _, pins = drivers[net]
+        if cell == "assign" or BUFFERS.match(cell) or INVERTERS.match(cell):
+            net = pins["A"]
+        elif "GCLK" in pins:
+            net = pins["CLK"]
+        else:
+            return f"{net} of {cell}"
+    return net
+
+
 # From scan_out back to scan_in through buffers, inverters and scan flops
 def trace(drivers, chain):
+    clock = "clk_smp" if chain == CHAINS - 1 else "clk_core"
     net = f"scan_out[{chain}]"
     length = 0
     inversions = 0
@@ -62,6 +78,9 @@ def trace(drivers, chain):
         elif "SCD" in pins and net in (pins.get("Q"), pins.get("Q_N")):
             if net == pins.get("Q_N"):
                 inversions += 1
+            source = clock_port(drivers, pins["CLK"])
+            if source != clock:
+                raise ValueError(f"chain {chain} holds {instance}, clocked from {source}")
             length += 1
             last = last or instance
             net = pins["SCD"]
