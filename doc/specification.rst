@@ -1,6 +1,6 @@
-=========================
+========================
 kowari-dfe specification
-=========================
+========================
 
 kowari-dfe is the interference canceller and decision-feedback equalizer of the
 hub's burst demodulator. The hub's own outbound carrier returns from the
@@ -338,7 +338,7 @@ unit                  contents                                                 c
                       accumulator, update product, saturating adder (x2)
 ``dfe_symbol_lane``   bank, symbol delay segment with valid bits, rotation     clk_core
                       product, accumulator, update, saturation (x4)
-``dfe_combine``       six-input sum, b1 term, slicer, error, step sizes,      clk_core
+``dfe_combine``       six-input sum, b1 term, slicer, error, step sizes,       clk_core
                       error distribution
 ``dfe_sequencer``     header, prologue, preamble, slot cadence, reference      clk_core
                       intake, drain, halt and re-arm, initialization

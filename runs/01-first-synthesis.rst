@@ -1,6 +1,6 @@
-=====================================
+======================================
 Run 01: first synthesis and lane count
-=====================================
+======================================
 
 The first synthesis of the full RTL (commit 6f957eb) was made at both lane
 counts to choose between them. Both used the same flow settings: Yosys 0.69 in

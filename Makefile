@@ -1,0 +1,143 @@
+REV ?= a
+NUM_CORES ?= 4
+
+SYNTH_WORK = build/flow/synth
+WORK = build/flow/$(REV)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	NUM_CORES=$(NUM_CORES) TMPDIR=/tmp
+ORFS_SYNTH = $(ORFS) WORK_HOME=$(SYNTH_WORK) RESULTS_DIR=$(SYNTH_WORK)/results \
+	LOG_DIR=$(SYNTH_WORK)/logs REPORTS_DIR=$(SYNTH_WORK)/reports OBJECTS_DIR=$(SYNTH_WORK)/objects
+ORFS_REV = $(ORFS) WORK_HOME=$(WORK) RESULTS_DIR=$(WORK)/results \
+	LOG_DIR=$(WORK)/logs REPORTS_DIR=$(WORK)/reports OBJECTS_DIR=$(WORK)/objects \
+	FLOORPLAN_REVISION=$(REV)
+
+NETLIST = $(SYNTH_WORK)/results/1_2_yosys.v
+RESULTS = $(WORK)/results
+
+VERILOG_FILES ?= $(sort $(wildcard rtl/*.v))
+SYNTH_INPUTS = $(VERILOG_FILES) flow/config.mk
+FLOORPLAN_INPUTS = $(NETLIST) $(wildcard constraints/*.sdc) flow/config.mk flow/floorplan.tcl \
+	flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl flow/pdn.tcl
+PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/global_connect.tcl
+
+.PHONY: all synth floorplan global-place place ci-flow check-flow check-floorplan timing-place \
+	image clean FORCE
+
+all: place
+
+# FINGERPRINTS
+# A stage reruns when the content of its inputs changes: each fingerprint file
+# is rewritten only when the hash of its inputs differs.
+define fingerprint
+	@mkdir -p $(@D)
+	@{ echo $(2); sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(SYNTH_WORK)/inputs.sha: FORCE
+	$(call fingerprint,$(SYNTH_INPUTS))
+
+$(WORK)/floorplan.sha: FORCE
+	$(call fingerprint,$(FLOORPLAN_INPUTS),$(REV))
+
+$(WORK)/place.sha: FORCE
+	$(call fingerprint,$(PLACE_INPUTS),$(REV))
+
+# SYNTHESIS
+synth: $(NETLIST)
+
+$(NETLIST): $(SYNTH_WORK)/inputs.sha
+	$(ORFS_SYNTH) do-yosys-canonicalize do-yosys
+
+# FLOORPLAN
+# Both revisions read the one netlist into their own folders, with the
+# current constraints. The floorplan script places and fixes
+# every SRAM, so the flow's macro placer is left out.
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(NETLIST) $(WORK)/floorplan.sha
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp constraints/kowari_dfe.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS_REV) do-1_synth
+	$(ORFS_REV) run RUN_SCRIPT=flow/scan.tcl RUN_LOG_NAME_STEM=1_3_scan_replace
+	$(ORFS_REV) run RUN_SCRIPT=flow/floorplan.tcl RUN_LOG_NAME_STEM=2_0_floorplan_outline
+	$(ORFS_REV) do-2_1_floorplan
+	cp $(RESULTS)/2_1_floorplan.odb $(RESULTS)/2_2_floorplan_macro.odb
+	$(ORFS_REV) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# PLACEMENT
+global-place: $(RESULTS)/3_3_place_gp.odb
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(WORK)/place.sha
+	$(ORFS_REV) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_5_place_dp.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS_REV) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc
+
+# Timing is repaired once on the legal placement, with ideal clocks, and that
+# database is the placed one.
+$(RESULTS)/3_place.odb: $(RESULTS)/3_5_place_dp.odb
+	$(ORFS_REV) do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $@
+
+# CHECKS
+# CI holds the global placement to its constraints, macros and supplies, and
+# the legalized placement to the floorplan targets: before legalization cells
+# may still lie over an SRAM's edge.
+ci-flow: $(RESULTS)/3_5_place_dp.odb
+	$(MAKE) --no-print-directory check-flow STAGE_ODB=3_3_place_gp.odb STAGE_SDC=2_floorplan.sdc
+	$(MAKE) --no-print-directory check-floorplan STAGE_ODB=3_5_place_dp.odb
+
+STAGE_ODB ?= 3_place.odb
+STAGE_SDC ?= 3_place.sdc
+
+check-flow:
+	$(ORFS_REV) run RUN_SCRIPT=flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow \
+		CHECK_ODB=$(STAGE_ODB) CHECK_SDC=$(STAGE_SDC)
+
+check-floorplan:
+	$(ORFS_REV) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+		CHECK_ODB=$(STAGE_ODB)
+
+timing-place: place
+	$(ORFS_REV) run RUN_SCRIPT=flow/report_place.tcl RUN_LOG_NAME_STEM=report_place REPORT_ODB=3_place.odb
+
+# PICTURE
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+IMAGE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+image: $(WORK)/placed.png
+
+$(WORK)/placed.png: $(RESULTS)/3_place.odb flow/layout_image.py
+	echo "read_db $(RESULTS)/3_place.odb; write_def $(WORK)/objects/3_place.def" | openroad -no_init -no_splash -exit
+	IMAGE_DEF=$(WORK)/objects/3_place.def IMAGE_PNG=$@ IMAGE_LEFS="$(IMAGE_LEFS)" klayout -zz -r flow/layout_image.py
+
+clean:
+	rm -rf build/flow/synth build/flow/a build/flow/b
+
+# CONTINUOUS INTEGRATION
+# The function checks and the layout checks run side by side.
+SIGNOFF_CONFIG = signoff/kowari_dfe.toml
+
+ci:
+	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+
+ci-function:
+	cd model && python3 -m unittest discover -s . -q
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,goals --out build/signoff/ci-function
+	scripts/four_state.sh rtl
+
+ci-layout: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_5_place_dp.odb --out build/signoff/ci-early
+
+# MODEL
+model:
+	python3 model/make_cases.py
+
+.PHONY: ci ci-function ci-layout model

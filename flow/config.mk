@@ -1,0 +1,53 @@
+export DESIGN_NAME = kowari_dfe
+export DESIGN_NICKNAME = kowari_dfe
+export PLATFORM = ihp-sg13g2
+
+export VERILOG_FILES ?= $(sort $(wildcard rtl/*.v))
+export SDC_FILE = constraints/kowari_dfe.sdc
+
+# SRAM VIEWS
+# The ring is 256x32 and each lane's bank 512x32.
+SRAM_NAMES = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef)
+export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_typ_1p20V_25C.lib)
+
+# Timing is repaired at both corners. Synthesis maps against the slow corner.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+# Yosys's own generic ABC pass is skipped: the one against the kit's Liberty
+# follows anyway, and on this design the generic pass's sequential sweeps ran
+# for more than a quarter of an hour. The area script maps for delay, and
+# buffers from ABC are removed at the floorplan, so cell counts are taken
+# without them.
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8510.6
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_HIERARCHICAL = 0
+
+# FLOORPLAN
+# The floorplan script draws the L-shaped outline, the SRAM columns, the
+# keep-outs and the pins for FLOORPLAN_REVISION and hands them over as a DEF.
+export FLOORPLAN_REVISION ?= a
+export FLOORPLAN_DEF = $(OBJECTS_DIR)/floorplan.def
+export MAKE_TRACKS = flow/tracks.tcl
+export FASTROUTE_TCL = flow/fastroute.tcl
+export PDN_TCL = flow/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+# Timing-driven placement stays off on this kit once scan flops are in.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.72
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export POST_RESIZE_TCL = flow/global_connect.tcl
+export POST_DETAIL_PLACE_TCL = flow/global_connect.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/global_connect.tcl
