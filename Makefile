@@ -4,7 +4,7 @@ NUM_CORES ?= 4
 SYNTH_WORK = build/flow/synth
 WORK = build/flow/$(REV)
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	NUM_CORES=$(NUM_CORES) TMPDIR=/tmp
 ORFS_SYNTH = $(ORFS) WORK_HOME=$(SYNTH_WORK) RESULTS_DIR=$(SYNTH_WORK)/results \
 	LOG_DIR=$(SYNTH_WORK)/logs REPORTS_DIR=$(SYNTH_WORK)/reports OBJECTS_DIR=$(SYNTH_WORK)/objects
@@ -83,6 +83,20 @@ $(RESULTS)/3_5_place_dp.odb: $(RESULTS)/3_3_place_gp.odb
 $(RESULTS)/3_place.odb: $(RESULTS)/3_5_place_dp.odb
 	$(ORFS_REV) do-3_6_place_repair_timing
 	cp $(RESULTS)/3_6_place_repair_timing.odb $@
+
+# CLOCK TREE
+# The tree is built on the placed database, and timing is repaired after it
+# at both corners, in the tree step's own hook.
+CTS_INPUTS = flow/config.mk flow/cts_sram_pins.tcl flow/cts.tcl $(wildcard constraints/*.sdc)
+
+$(WORK)/cts.sha: FORCE
+	$(call fingerprint,$(CTS_INPUTS),$(REV))
+
+.PHONY: cts
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(WORK)/cts.sha
+	$(ORFS_REV) do-4_1_cts do-4_cts
 
 # CHECKS
 # CI holds the global placement to its constraints, macros and supplies, and
