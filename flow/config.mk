@@ -55,13 +55,14 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/global_connect.tcl
 # CLOCK TREE
 # The kit's Liberty allows a fanout of 8, on clock nets too. CTS_ARGS replaces
 # the flow's own tree flags, so cluster size and buffer distance are repeated
-# there, with level balancing for the lane clock gates.
+# there. The tree builder balances the lane clock gates' branches against the
+# free registers with delay buffers of its own.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
 	-sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
-	-distance_between_buffers $(CTS_BUF_DISTANCE) -balance_levels -repair_clock_nets
+	-distance_between_buffers $(CTS_BUF_DISTANCE) -repair_clock_nets
 export PRE_CTS_TCL = flow/cts_sram_pins.tcl
 export POST_CTS_TCL = flow/cts.tcl
 

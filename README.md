@@ -30,7 +30,7 @@ been placed but not routed.
 | utilization | 50% (A), 55% (B) | 48.5% (A), 53.4% (B) at placement | runs/03 |
 | density over placeable area | routes at about 68% | 56.2% (A), 62.8% (B) | runs/03 |
 | logic cells | about 31,000 (locked plan: 62,000) | 54,991 at the first six-lane synthesis | runs/01 |
-| setup and hold, both modes, slow and fast, extracted | no negative slack | not run: no routed database | |
+| setup and hold, both modes, slow and fast, extracted | no negative slack | not run: no routed database; after the tree at estimated parasitics, setup 0.000 ns and hold +0.031 ns at slow (A) | runs/04 |
 | static IR drop | 3% per rail | not run at sign-off; 5.5% estimate on the nine-lane grid | runs/02 |
 | DRC and LVS | clean | not run | |
 
@@ -42,8 +42,10 @@ been placed but not routed.
   L-shaped floorplan, power grid, scan and placement of both revisions within
   5% of the period; CI through placement with the early sign-off and the
   floorplan check; the four-state and scan shift simulations.
-- Open: the clock tree, routing, GDS and a whole sign-off run; the final
-  outline at RTL freeze; the static IR drop at sign-off.
+- Open: routing, GDS and a whole sign-off run; the final outline at RTL
+  freeze, which the clock tree trial (runs/04: setup 0.000 ns and hold
+  +0.031 ns at slow, area 52.5% of the free area) shows must grow; the static
+  IR drop at sign-off.
 - The lane count chosen at the first synthesis is six (runs/01). The locked
   limits still hold the nine-lane clock period (7.2727 ns) and throughput goal
   (8 cycles), which misstate the six-lane design; both are listed in
@@ -77,5 +79,5 @@ Verilator 5, Icarus Verilog 13, SymbiYosys, Python 3 and the IHP SG13G2 kit in
 | command | what it does |
 |---|---|
 | `make ci` | the test command (`.ci/run` calls it): model self-check, `signoff run --only lock,design,bench,coverage,mutants,goals`, four-state simulation of the RTL, the flow through global placement, `signoff run --early` on the placed database and the floorplan check |
-| `make synth`, `make floorplan`, `make place` | the flow stages into build/, `REV=a` or `REV=b` |
+| `make synth`, `make floorplan`, `make place`, `make cts` | the flow stages into build/, `REV=a` or `REV=b` |
 | `make model` | regenerates the bench cases from the model |
