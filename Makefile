@@ -284,21 +284,29 @@ clean:
 	rm -rf build/flow/synth build/flow/a build/flow/b
 
 # SIGN-OFF
-# Both revisions from a clean checkout: revision A to GDS, then revision B
-# from its scan netlist. Each revision gets the whole sign-off, the project's
-# own checks on its final netlist and database (scan shift through every
-# chain, four-state reset, the floorplan targets) and its views; then
-# revision B is held to revision A. Every step runs, and the target fails at
-# the end if any step failed.
+# Both revisions from a clean checkout. Revision A is placed first, since
+# revision B starts from its scan netlist. The two revisions are then built to
+# GDS side by side, on seven threads each, and signed off side by side. Each
+# revision gets the whole sign-off, the project's own checks on its final
+# netlist and database (scan shift through every chain, four-state reset, the
+# floorplan targets) and its views; then revision B is held to revision A.
+# Every check runs, and the target fails at the end if any check failed.
+SIGNOFF_CORES = 7
+
 .PHONY: signoff signoff-revision final-checks
 signoff:
-	$(MAKE) --no-print-directory REV=a build/flow/a/results/6_final.gds
-	$(MAKE) --no-print-directory REV=b build/flow/b/results/6_final.gds
+	$(MAKE) --no-print-directory REV=a NUM_CORES=$(SIGNOFF_CORES) $(SCAN_NETLIST)
+	$(MAKE) --no-print-directory -j2 signoff-gds-a signoff-gds-b
 	status=0; \
-	$(MAKE) --no-print-directory REV=a signoff-revision || status=1; \
-	$(MAKE) --no-print-directory REV=b signoff-revision || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-check-a signoff-check-b || status=1; \
 	$(MAKE) --no-print-directory compare-revisions || status=1; \
 	exit $$status
+
+signoff-gds-%:
+	$(MAKE) --no-print-directory REV=$* NUM_CORES=$(SIGNOFF_CORES) build/flow/$*/results/6_final.gds
+
+signoff-check-%:
+	$(MAKE) --no-print-directory REV=$* signoff-revision
 
 signoff-revision: $(RESULTS)/6_final.gds
 	status=0; \
