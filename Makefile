@@ -143,22 +143,28 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS_REV) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
 # The ECO stage repairs timing on extracted parasitics and routes the nets
-# that it touched again, in two rounds. The buffers that a round adds carry no
-# extracted wires until the next extraction, so the second round repairs
-# what the first round's new nets do (run 12: one buf_1 that repair_design
-# added on a 0.35 pF net cost 1.4 ns). Each round runs on four threads: on
+# that it touched again, in three rounds. The buffers that a round adds carry
+# no extracted wires until the next extraction, so each later round repairs
+# what the round before it did to its new nets (run 12: one buf_1 that
+# repair_design added on a 0.35 pF net cost 1.4 ns; run 15: the same in the
+# second round, and antenna diodes that took two nets over the fanout limit).
+# The third round's nets are extracted by sign-off alone, so the buffers that
+# it adds are of the stronger sizes. Each round runs on four threads: on
 # fourteen, the timer crashed in its first report (signal 11 in the arrival
 # search, run 10).
 ECO_INPUTS = flow/extract.tcl flow/eco.tcl flow/corner_rc.tcl
 ECO_ROUND = $(ORFS_REV) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=$(1)_extract ECO_INPUT=$(2) ECO_NAME=$(1) && \
 	$(ORFS_REV) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=$(1) ECO_INPUT=$(2) ECO_NAME=$(1) \
-	ECO_OUTPUT=$(3) NUM_CORES=4
+	ECO_OUTPUT=$(3) NUM_CORES=4 $(4)
 
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(ECO_INPUTS)
 	$(call ECO_ROUND,5_4_eco,5_3_fillcell.odb,5_4_eco.odb)
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco.odb
-	$(call ECO_ROUND,5_5_eco,5_4_eco.odb,5_route.odb)
+$(RESULTS)/5_5_eco.odb: $(RESULTS)/5_4_eco.odb $(ECO_INPUTS)
+	$(call ECO_ROUND,5_5_eco,5_4_eco.odb,5_5_eco.odb)
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_5_eco.odb $(ECO_INPUTS)
+	$(call ECO_ROUND,5_6_eco,5_5_eco.odb,5_route.odb,ECO_DONT_USE="sg13g2_buf_1 sg13g2_buf_2")
 
 final: $(RESULTS)/6_final.odb
 

@@ -14,6 +14,13 @@ set_propagated_clock [all_clocks]
 source flow/corner_rc.tcl
 read_corner_spefs $::env(RESULTS_DIR)/$::env(ECO_NAME).spef
 
+# The last round's new nets are extracted by sign-off alone, so the buffers
+# that it inserts leave out the cells in ECO_DONT_USE. In run 15 a buf_1 that
+# the second round added on a net of 0.33 pF cost 1.5 ns.
+if {[env_var_exists_and_non_empty ECO_DONT_USE]} {
+    set_dont_use [get_lib_cells $::env(ECO_DONT_USE)]
+}
+
 puts "Before the ECO"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
