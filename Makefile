@@ -149,9 +149,9 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 # repair_design added on a 0.35 pF net cost 1.4 ns; run 15: the same in the
 # second round, and antenna diodes that took two nets over the fanout limit).
 # The third round's nets are extracted by sign-off alone, so the buffers that
-# it adds are of the stronger sizes. Each round runs on four threads: on
-# fourteen, the timer crashed in its first report (signal 11 in the arrival
-# search, run 10).
+# it adds for load, slew and setup are of the stronger sizes and are no delay
+# cells. Each round runs on four threads: on fourteen, the timer crashed in
+# its first report (signal 11 in the arrival search, run 10).
 ECO_INPUTS = flow/extract.tcl flow/eco.tcl flow/corner_rc.tcl
 ECO_ROUND = $(ORFS_REV) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=$(1)_extract ECO_INPUT=$(2) ECO_NAME=$(1) && \
 	$(ORFS_REV) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=$(1) ECO_INPUT=$(2) ECO_NAME=$(1) \
@@ -164,7 +164,7 @@ $(RESULTS)/5_5_eco.odb: $(RESULTS)/5_4_eco.odb $(ECO_INPUTS)
 	$(call ECO_ROUND,5_5_eco,5_4_eco.odb,5_5_eco.odb)
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_5_eco.odb $(ECO_INPUTS)
-	$(call ECO_ROUND,5_6_eco,5_5_eco.odb,5_route.odb,ECO_DONT_USE="sg13g2_buf_1 sg13g2_buf_2")
+	$(call ECO_ROUND,5_6_eco,5_5_eco.odb,5_route.odb,ECO_DONT_USE="sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1")
 
 final: $(RESULTS)/6_final.odb
 

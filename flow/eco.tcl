@@ -15,10 +15,15 @@ source flow/corner_rc.tcl
 read_corner_spefs $::env(RESULTS_DIR)/$::env(ECO_NAME).spef
 
 # The last round's new nets are extracted by sign-off alone, so the buffers
-# that it inserts leave out the cells in ECO_DONT_USE. In run 15 a buf_1 that
-# the second round added on a net of 0.33 pF cost 1.5 ns.
+# that it inserts for load, slew and setup leave out the cells in
+# ECO_DONT_USE. In run 15 a buf_1 that the second round added on a net of
+# 0.33 pF cost 1.5 ns. The delay cells must be in the list too, or
+# repair_design takes them as its smallest buffer (three on the error
+# broadcast of revision B in run 15, -1.49 ns). Hold repair uses them again.
+set weak_cells {}
 if {[env_var_exists_and_non_empty ECO_DONT_USE]} {
-    set_dont_use [get_lib_cells $::env(ECO_DONT_USE)]
+    set weak_cells [get_lib_cells $::env(ECO_DONT_USE)]
+    set_dont_use $weak_cells
 }
 
 puts "Before the ECO"
@@ -104,6 +109,9 @@ dict for {name driver} $drivers {
 }
 
 repair_timing -setup -setup_margin 0.02 -verbose
+if {[llength $weak_cells] > 0} {
+    unset_dont_use $weak_cells
+}
 repair_timing -hold -hold_margin 0.03 -verbose
 detailed_placement
 check_placement -verbose
