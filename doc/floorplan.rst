@@ -37,12 +37,12 @@ The width rounds up to 3,699 sites (1,775.52 um), which gives 1,879,066 um2
 of free area. Earlier outlines were 3,584 sites (the synthesized area plus
 20%, spent before the tree) and 3,784 sites (runs 06 and 10, 48.1%).
 
-Run 14 ended with 944,355 um2 of cells in revision A, 50.3% of the free area.
+Run 15 ended with 944,678 um2 of cells in revision A, 50.3% of the free area.
 Placement left 871,181 um2 (46.4%). The clock tree and its hold buffers added
-about 62,000 um2, and the repairs on the global routes and the two ECO rounds
-about 11,000 um2 more, mostly buffers on the nets that run between the two
-west channels and hold buffers on sample lane 1's scan paths. Revision B
-ended with 940,765 um2, 55.0% of its free area.
+about 62,000 um2, and the repairs on the global routes and the three ECO
+rounds about 11,000 um2 more, mostly buffers on the nets that run between the
+two west channels and hold buffers on sample lane 1's scan paths. Revision B
+ended with 941,029 um2, 55.0% of its free area.
 
 =================== =================== ===================
 item                revision A          revision B
@@ -307,6 +307,21 @@ slicer step into the decision (ns)         +0.679       +1.246
 Revision B packs symbol lane 2 and the reference registers into 87.6 um of
 rows, where revision A had 352 um, and the paths there lose up to 0.17 ns,
 but all keep their slack.
+
+Revision B's remaining misses lie elsewhere, on sample lane 0. Its bank's
+write controls (``bank_write_enable``, ``bank_write_addr``) are placed in the
+upper west channel, next to the logic that computes them, about 510 um north
+of the bank's pins at y = 634 um. The write-enable net then crosses sample
+lane 1's bank and arrives at A_MEN and A_WEN with a slew of 0.65 ns against
+the SRAM's 0.595 ns (run 15). The error broadcast to sample lane 1 runs from
+the spine to the lower west channel through a buf_2 from placement and a
+buf_1 from the first ECO round, on nets of 386 and 229 fF, whose slews of 1.2
+and 1.4 ns leave the update products 0.243 ns short (run 15).
+Revision A places them the same way (a write-back span of 563 um) and closes.
+A region that held each bank's port flops in four rows just beyond its
+keep-out was tried at global placement on run 14's revision B database: the
+placer diverged at its first iteration (GPL-0304), as the channel fences of
+run 09 had. The flow does not contain that region.
 
 Placed results
 ==============

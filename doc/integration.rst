@@ -38,7 +38,7 @@ kowari_dfe_pins.txt      each signal pin with its edge, order, layer and centre
 
 ``make check-views REV=a`` reads every view back against the final database,
 the netlist and the flow's GDS, and fails on a missing one. The views of run
-14 read back clean for both revisions. Revision B's views carry its open
+15 read back clean for both revisions. Revision B's views carry its open
 misses (project overview, Targets and results).
 
 Outline
@@ -206,7 +206,7 @@ share, from its supply to the block's TopMetal1 straps, below 3% less the
 block's own measured drop. The block's drop is measured at the workload's
 power with the supply fed at the TopMetal1 pins, and the figure is recorded in
 the project overview (Targets and results, static IR drop) and in the run
-record (Run 14: drivers resized in the second ECO round, section Sign-off).
+record (Run 15: make signoff from a clean checkout, section Sign-off).
 
 SRAMs
 =====

@@ -304,15 +304,16 @@ the project's scripts on the final netlist and database: the scan shift
 through all seven chains (``scripts/scan_shift.sh``), the four-state reset
 simulation (``scripts/four_state.sh``) and the floorplan check
 (``scripts/check_floorplan.tcl``: utilization over the L-shaped core, keep-outs,
-pin sides, macro orientation, chains and routing layers). On run 14 all three
-passed for both revisions. Flat timing across a hierarchy does not apply, because the block is
-one flat level.
+pin sides, macro orientation, chains and routing layers). On run 15 all three
+passed for both revisions. Flat timing across a hierarchy does not apply,
+because the block is one flat level.
 
 Two more scripts cover the revisions and the hand-off:
 
 - ``scripts/compare_revisions.tcl`` (``make compare-revisions``) holds
   revision B's database to revision A's. On the placed databases of run 11
-  and the final databases of run 14 it passes. It fails on a copy of revision B with smp_valid moved up
+  and the final databases of runs 14 and 15 it passes. It fails on a copy of
+  revision B with smp_valid moved up
   one track and one bank moved up one row (``FAIL pins ... differing:
   smp_valid`` and ``FAIL SRAM placement``), and on revision A compared with
   itself (``FAIL die``, the notch floor not lower).
@@ -320,8 +321,8 @@ Two more scripts cover the revisions and the hand-off:
   back: the LEF's pins, the netlists' ports and each Liberty view's pins agree
   in name and direction, each mode's SDC reads without a warning, the pin
   order file matches the database and the LEF's size equals the die's
-  bounding box. It passes (19 items) on the views of both revisions of run
-  14, and fails on a LEF with one pin renamed (``FAIL lef pins missing from
+  bounding box. It passes (19 items) on the views of both revisions of runs
+  14 and 15, and fails on a LEF with one pin renamed (``FAIL lef pins missing from
   the LEF: ref_valid``).
 
 Not checked

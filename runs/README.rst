@@ -34,6 +34,12 @@ run what                           stage      WNS (ns) TNS (ns) hold (ns) overfl
 13  second ECO round, B            sign-off   -0.025   -0.025   met       0        0      940,224
 14  ECO drive fix, A               sign-off   +0.068   0        +0.018    0        0      944,355
 14  ECO drive fix, B               sign-off   -0.098   -0.098   -0.004    0        0      940,765
+15  clean checkout, 2 rounds, A    sign-off   -0.264   -0.674   +0.026    0        0      not recorded
+15  clean checkout, 2 rounds, B    sign-off   -1.425   -59.5    +0.031    0        0      not recorded
+15  third round, delay cells, A    sign-off   +0.020   0        +0.029    0        0      944,682
+15  third round, delay cells, B    sign-off   -1.491   -72.68   +0.031    0        0      941,042
+15  third round, A (release 1.0)   sign-off   +0.020   0        +0.029    0        0      944,678
+15  third round, B (release 1.0)   sign-off   -0.243   -1.434   +0.031    0        0      941,029
 === ============================== ========== ======== ======== ========= ======== ====== ============
 
 DRC is the detailed router's own count; it is not counted before detailed
@@ -51,4 +57,6 @@ every stage reads the slow corner's capacitance 12% up, as sign-off does.
 From run 12 on the timing is sign-off's (slow setup, hold at its worst
 corner), and the DRC column is the detailed router's count after the ECO;
 the decks' verdicts are in the records. Run 12's sign-off stopped in the
-decks, and run 13's too, once run 14 had replaced it.
+decks, and run 13's too, once run 14 had replaced it. Run 15's two-round
+sign-off was stopped after its timing, so its TNS is the flow's extracted
+figure.
