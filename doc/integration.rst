@@ -200,6 +200,11 @@ The SRAMs' VDD! and VDDARRAY! join VDD and their VSS! joins VSS inside the
 block. Signals use Metal2 to Metal5 only. TopMetal2 is left to the top level,
 which joins the straps from TopMetal2.
 
+The free space in the rows is filled with the kit's decap cells
+(sg13g2_decap_8 and sg13g2_decap_4), and the gaps narrower than a decap cell
+with fillers. Run 16 showed DRC and LVS clean with this fill. Releases up
+to 1.0 had fillers alone, and so no decap cells.
+
 The requirement allows a static IR drop of 3% per rail for the whole chip. In
 a hierarchy the drops of the levels add, so the top level must keep its own
 share, from its supply to the block's TopMetal1 straps, below 3% less the

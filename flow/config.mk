@@ -87,15 +87,16 @@ export CTS_SDC_FILE = constraints/kowari_dfe.sdc
 # Global-route parasitics read setup about 0.6 ns worse than the tree's
 # estimate or the extracted wires, so timing is not repaired there, only
 # slew and load. The ECO stage repairs timing on the routed database with
-# extracted parasitics. Diodes are placed after global routing. Fill is
-# filler cells alone, since the kit's decap cells break a Metal1 rule.
+# extracted parasitics. Diodes are placed after global routing. Fill takes
+# the kit's decap cells first and filler cells in the gaps left (run 16:
+# DRC and LVS clean with 51,312 decap cells in revision A).
 # The flow's own antenna pass is left out, because the diodes and jumpers that
 # it adds leave the global-route parasitics unusable for the repair in the
 # hook, which places its own diodes afterwards.
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/global_route.tcl
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Each antenna round after detailed routing runs the router's first passes
 # again (about ten minutes here), and the diodes placed on the global routes

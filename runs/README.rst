@@ -40,6 +40,7 @@ run what                           stage      WNS (ns) TNS (ns) hold (ns) overfl
 15  third round, delay cells, B    sign-off   -1.491   -72.68   +0.031    0        0      941,042
 15  third round, A (release 1.0)   sign-off   +0.020   0        +0.029    0        0      944,678
 15  third round, B (release 1.0)   sign-off   -0.243   -1.434   +0.031    0        0      941,029
+16  decap fill on run 15's A       decks      not run  not run  not run   0        0      944,678
 === ============================== ========== ======== ======== ========= ======== ====== ============
 
 DRC is the detailed router's own count; it is not counted before detailed
@@ -60,3 +61,5 @@ the decks' verdicts are in the records. Run 12's sign-off stopped in the
 decks, and run 13's too, once run 14 had replaced it. Run 15's two-round
 sign-off was stopped after its timing, so its TNS is the flow's extracted
 figure.
+Run 16 ran only the DRC and LVS of the sign-off command, which both passed,
+on run 15's routed revision A filled again with decap cells.
