@@ -29,10 +29,12 @@ VERILOG_FILES ?= $(sort $(wildcard rtl/*.v))
 SYNTH_INPUTS = $(VERILOG_FILES) flow/config.mk
 FLOORPLAN_INPUTS = $(FLOORPLAN_NETLIST) $(wildcard constraints/*.sdc) flow/config.mk flow/floorplan.tcl \
 	flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/global_connect.tcl flow/corner_rc.tcl
+PLACE_INPUTS = flow/config.mk flow/bank_ports.tcl flow/weak_cells.tcl flow/global_place_post.tcl flow/scan_stitch.tcl \
+	flow/error_tree.tcl flow/global_connect.tcl flow/corner_rc.tcl flow/place_repair.tcl flow/place_timing.tcl \
+	flow/place_report.tcl flow/report_broadcast.tcl
 
 .PHONY: all synth floorplan global-place place ci-flow check-flow check-floorplan timing-place \
-	report-lanes report-endpoints compare-revisions image image-lanes image-final clean FORCE
+	report-lanes report-endpoints report-broadcast compare-revisions image image-lanes image-final clean FORCE
 
 all: place
 
@@ -103,16 +105,17 @@ endif
 $(RESULTS)/3_5_place_dp.odb: $(RESULTS)/3_3_place_gp.odb
 	$(ORFS_REV) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc
 
-# Timing is repaired once on the legal placement, with ideal clocks, and that
+# Setup is repaired once on the legal placement, with ideal clocks, and that
 # database is the placed one.
 $(RESULTS)/3_place.odb: $(RESULTS)/3_5_place_dp.odb
-	$(ORFS_REV) do-3_6_place_repair_timing
+	$(ORFS_REV) run RUN_SCRIPT=flow/place_timing.tcl RUN_LOG_NAME_STEM=3_6_place_repair_timing
 	cp $(RESULTS)/3_6_place_repair_timing.odb $@
 
 # CLOCK TREE
 # The tree is built on the placed database, and timing is repaired after it
 # at both corners, in the tree step's own hook.
-CTS_INPUTS = flow/config.mk flow/cts_sram_pins.tcl flow/cts.tcl flow/corner_rc.tcl $(wildcard constraints/*.sdc)
+CTS_INPUTS = flow/config.mk flow/cts_sram_pins.tcl flow/cts.tcl flow/corner_rc.tcl flow/place_repair.tcl \
+	flow/weak_cells.tcl $(wildcard constraints/*.sdc)
 
 $(WORK)/cts.sha: FORCE
 	$(call fingerprint,$(CTS_INPUTS),$(REV))
@@ -126,7 +129,8 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(WORK)/cts.sha
 # ROUTING
 # Global routing repairs timing on its own parasitics and places the antenna
 # diodes. Detailed routing, filler cells, the final report and the GDS follow.
-ROUTE_INPUTS = flow/config.mk flow/fastroute.tcl flow/global_route.tcl flow/corner_rc.tcl
+ROUTE_INPUTS = flow/config.mk flow/fastroute.tcl flow/global_route.tcl flow/corner_rc.tcl flow/weak_cells.tcl \
+	flow/error_tree.tcl flow/report_broadcast.tcl
 
 $(WORK)/route.sha: FORCE
 	$(call fingerprint,$(ROUTE_INPUTS),$(REV))
@@ -143,16 +147,16 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS_REV) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
 # The ECO stage repairs timing on extracted parasitics and routes the nets
-# that it touched again, in three rounds. The buffers that a round adds carry
-# no extracted wires until the next extraction, so each later round repairs
-# what the round before it did to its new nets (run 12: one buf_1 that
-# repair_design added on a 0.35 pF net cost 1.4 ns; run 15: the same in the
-# second round, and antenna diodes that took two nets over the fanout limit).
-# The third round's nets are extracted by sign-off alone, so the buffers that
-# it adds for load, slew and setup are of the stronger sizes and are no delay
-# cells. Each round runs on four threads: on fourteen, the timer crashed in
-# its first report (signal 11 in the arrival search, run 10).
-ECO_INPUTS = flow/extract.tcl flow/eco.tcl flow/corner_rc.tcl
+# that it touched again, in three rounds, each on the routed result of the
+# one before. The repair commands estimate wires from the pins of the nets
+# that they create or change, and every other net keeps its extracted wires;
+# without that they saw no wire at all on their own nets (run 15). Load, slew
+# and setup repair leave out the weak cells in every round. A round whose
+# extracted result is worse than its input in setup, hold or the electrical
+# count is not kept, and its input goes on. Each round runs on four threads:
+# on fourteen, the timer crashed in its first report (signal 11 in the
+# arrival search, run 10).
+ECO_INPUTS = flow/extract.tcl flow/eco.tcl flow/eco_result.tcl flow/corner_rc.tcl flow/weak_cells.tcl
 ECO_ROUND = $(ORFS_REV) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=$(1)_extract ECO_INPUT=$(2) ECO_NAME=$(1) && \
 	$(ORFS_REV) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=$(1) ECO_INPUT=$(2) ECO_NAME=$(1) \
 	ECO_OUTPUT=$(3) NUM_CORES=4 $(4)
@@ -164,7 +168,7 @@ $(RESULTS)/5_5_eco.odb: $(RESULTS)/5_4_eco.odb $(ECO_INPUTS)
 	$(call ECO_ROUND,5_5_eco,5_4_eco.odb,5_5_eco.odb)
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_5_eco.odb $(ECO_INPUTS)
-	$(call ECO_ROUND,5_6_eco,5_5_eco.odb,5_route.odb,ECO_DONT_USE="sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1")
+	$(call ECO_ROUND,5_6_eco,5_5_eco.odb,5_route.odb)
 
 final: $(RESULTS)/6_final.odb
 
@@ -249,6 +253,12 @@ report-endpoints:
 		REPORT_ODB=$(STAGE_ODB) REPORT_SDC=$(REPORT_SDC) REPORT_PARASITICS=$(REPORT_PARASITICS) \
 		REPORT_ENDPOINTS=$(REPORT_ENDPOINTS)
 
+# Each bank's longest port net and SRAM pin slew, and each lane's branch of
+# the error broadcast, on a stage's database
+report-broadcast:
+	$(ORFS_REV) run RUN_SCRIPT=flow/report_broadcast_stage.tcl RUN_LOG_NAME_STEM=report_broadcast \
+		REPORT_ODB=$(STAGE_ODB) REPORT_SDC=$(REPORT_SDC) REPORT_PARASITICS=$(REPORT_PARASITICS)
+
 timing-place: place
 	$(ORFS_REV) run RUN_SCRIPT=flow/report_place.tcl RUN_LOG_NAME_STEM=report_place REPORT_ODB=3_place.odb
 
@@ -326,6 +336,8 @@ final-checks: $(RESULTS)/6_final.odb
 	WORK=$(WORK)/checks/scan_shift scripts/scan_shift.sh $(RESULTS)/6_final.v
 	WORK=$(WORK)/checks/four_state scripts/four_state.sh $(RESULTS)/6_final.v
 	$(MAKE) --no-print-directory check-floorplan STAGE_ODB=6_final.odb
+	$(MAKE) --no-print-directory report-broadcast STAGE_ODB=6_final.odb REPORT_SDC=6_final.sdc \
+		REPORT_PARASITICS=$(RESULTS)/6_final.spef
 
 # CONTINUOUS INTEGRATION
 # The function checks and the layout checks run side by side.

@@ -45,22 +45,23 @@ export MAX_ROUTING_LAYER = Metal5
 # PLACEMENT
 # Timing-driven placement read +0.30 ns of setup at placement against
 # +0.13 ns without it, with 2% less wire and no overflow (run 11).
+# The bank port registers are fixed in front of their SRAMs for global
+# placement, and the error broadcast is built as one branch per lane after it.
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.72
-export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
-export PRE_RESIZE_TCL = flow/corner_rc.tcl
+export PRE_GLOBAL_PLACE_TCL = flow/bank_ports.tcl
+export POST_GLOBAL_PLACE_TCL = flow/global_place_post.tcl
+export STITCH_SCAN_CHAINS = 1
+export PRE_RESIZE_TCL = flow/place_repair.tcl
 export POST_RESIZE_TCL = flow/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = flow/global_connect.tcl
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/corner_rc.tcl
-export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/global_connect.tcl
 
 # Revision B takes revision A's netlist with its chains stitched: no buffer
-# of it is removed and the chains are not stitched again. The buffers of
-# timing-driven placement still join the supply nets at once.
+# of it is removed at the floorplan and the chains are not stitched again.
 ifeq ($(FLOORPLAN_REVISION),b)
 export REMOVE_ABC_BUFFERS = 0
-export POST_GLOBAL_PLACE_TCL = flow/global_connect.tcl
+export STITCH_SCAN_CHAINS = 0
 endif
 
 # CLOCK TREE

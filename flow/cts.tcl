@@ -81,7 +81,7 @@ foreach gate [$block getInsts] {
 }
 detailed_placement
 
-source flow/corner_rc.tcl
+source flow/place_repair.tcl
 estimate_parasitics -placement
 
 # PORT BUDGETS
@@ -95,7 +95,10 @@ read_sdc $::env(CTS_SDC_FILE)
 # stretches the gates' enable net across the core, so slew and load are
 # repaired ahead of timing.
 repair_design_helper
-repair_timing_helper
+use_cells_for setup
+repair_timing_helper -setup
+use_cells_for hold
+repair_timing_helper -hold
 
 detailed_placement
 
@@ -103,8 +106,12 @@ detailed_placement
 # (up to 280 um here), which breaks slew limits and setup, so both repairs
 # run again on the legal placement.
 estimate_parasitics -placement
+use_cells_for load
 repair_design_helper
-repair_timing_helper
+use_cells_for setup
+repair_timing_helper -setup
+use_cells_for hold
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
