@@ -37,6 +37,9 @@ The width rounds up to 3,699 sites (1,775.52 um), which gives 1,879,066 um2
 of free area. Earlier outlines were 3,584 sites (the synthesized area plus
 20%, spent before the tree) and 3,784 sites (runs 06 and 10, 48.1%).
 
+Run 17 ended with 945,524 um2 of cells in revision A, 50.3% of the free
+area, and 945,090 um2 in revision B, 55.3%.
+
 Run 15 ended with 944,678 um2 of cells in revision A, 50.3% of the free area.
 Placement left 871,181 um2 (46.4%). The clock tree and its hold buffers added
 about 62,000 um2, and the repairs on the global routes and the three ECO
@@ -257,9 +260,72 @@ timing-driven. Earlier runs kept it off, after it failed on this kit with
 scan flops in an older flow; on run 11's netlist it ran through, and read
 +0.30 ns of setup at placement against +0.13 ns without it, with 2% less wire
 and no overflow in the trial global route. After detailed placement the flow
-repairs setup and hold once with ideal clocks; that database is the placed
-one (``3_place.odb``). Every step that adds cells joins them to the supply
+repairs setup once with ideal clocks; that database is the placed one
+(``3_place.odb``). Every step that adds cells joins them to the supply
 nets at once.
+
+Bank port registers
+-------------------
+
+Before global placement, the registers on each SRAM's enables, addresses and
+write data, and those that capture its read data, are placed in the first
+eight rows in front of its pins, each as near its pin's x as the row allows,
+and fixed (``flow/bank_ports.tcl``). That is 84 registers for each bank and
+80 for the ring. The placer then builds each lane's logic around them. They
+are released after global placement, so that the later repairs may still size
+them. Run 15 left them to the placer, which put sample lane 0's write enable
+510 um from its bank. A placement region for the same registers made the
+placer diverge twice (runs 09 and 14), so they are fixed cells instead.
+
+Error broadcast
+---------------
+
+The combiner's scaled errors (error_ff to the sample lanes, error_replica and
+error_feedback to the symbol lanes) reach every lane each symbol, and each of
+the 194 nets is rebuilt after global placement as a planned tree
+(``flow/error_tree.tcl``). A root buffer beside the register drives the wire
+to the lanes. Each lane's loads are grouped along their longer extent into
+groups of at most eight, for the kit's fanout limit, and each group gets a
+branch buffer at its entry, the point of the group nearest the register. A
+lane with a single load, as each symbol lane has, takes it on the root's
+wire. The combiner's own loads stay on the register. Every buffer of the tree
+is sized up from buf_4 until its loads see at most 0.25 ns of slew at the slow
+corner, on the placement estimate and again on the global routes. The repair
+commands may still change the tree where timing needs it.
+
+Cells and margins of the repairs
+--------------------------------
+
+Load, slew and setup repair never take buf_1, buf_2 or the delay cells, at
+placement, after the tree, on the global routes and in the ECO; hold repair
+alone takes them. Each of run 15's setup misses ran through a buf_1 or buf_2
+that was sized on estimated wires and then drove 0.23 to 0.39 pF of routed
+wire. Load and slew repair buffer with buf_4 alone, since given buf_8 and
+buf_16 it took the large sizes for most buffers. Global placement's own
+timing repair keeps the small buffers, since without them it took 3,447 buf_8
+for 81,000 um2 more than run 15, but each small buffer that it leaves on a net
+of 200 um or more is made a buf_4. The placed repair fixes setup alone: hold
+with ideal clocks cost 31,000 um2 of buf_4 in a trial and is repaired after
+the tree instead.
+
+Load and slew are repaired with a margin that covers the step from the
+estimated to the extracted wires. On run 15's final database of revision A,
+for the 3,723 nets of 100 um or more, we compared each net's capacitance at
+the slow corner in the extracted SPEF with the placement estimate and with
+the global-route estimate of the same netlist:
+
+=============== ===== ============================== ==============================
+net length      nets  extracted / placement estimate extracted / global-route est.
+=============== ===== ============================== ==============================
+100 to 200 um   2,176 0.96 median, 1.10 at 90%       0.89 median, 1.07 at 90%
+200 to 400 um   982   0.93 median, 1.12 at 90%       0.95 median, 1.39 at 90%
+400 to 800 um   369   0.97 median, 1.95 at 90%       1.08 median, 1.44 at 90%
+800 um or more  196   1.37 median, 1.79 at 90%       1.15 median, 1.43 at 90%
+=============== ===== ============================== ==============================
+
+The global routes left 366 and 194 of the long nets in the last two rows. A
+margin of 50% on placement wires and 30% on the global routes covers the 90th
+percentile of the long nets (1.95 and 1.44 times).
 
 Wire estimates at every stage, and the extracted parasitics of the ECO and
 the final report, take the sign-off corners' capacitance: the kit's nominal
@@ -322,6 +388,16 @@ A region that held each bank's port flops in four rows just beyond its
 keep-out was tried at global placement on run 14's revision B database: the
 placer diverged at its first iteration (GPL-0304), as the channel fences of
 run 09 had. The flow does not contain that region.
+
+Run 17 fixed those registers in front of their banks and built the error
+broadcast as a planned tree (Placement). Every bank's port nets are now at
+most 113 um long, no SRAM input pin sees more than 0.30 ns, and revision B
+meets setup by 0.198 ns at sign-off. What remains of revision B is one net of
+sample lane 1's product adder, whose last gate sits in the upper west
+channel and whose register stands 380 um south in the spine (2.55 ns of slew
+against 2.51), and two of sample lane 1's register clock pins at 323 ps
+against 150 ps at typical. The ECO's first round mended both but was not
+kept for a hold miss of 7 ps (run 17).
 
 Placed results
 ==============

@@ -296,6 +296,28 @@ phase that reads tap 0 to the taken sum.
 
 The prove task takes about 40 s and the cover task about 5 minutes.
 
+Equivalence of the netlists
+===========================
+
+The sign-off command's rtl check compares the final netlist of each
+revision with the RTL, with scan_en and scan_mode held at 0. It is not a full
+proof in either revision. In run 17 it proved every output, clock, reset and
+macro input, but the next states of the combiner's widest sum and scaled
+error bits stayed undecided and rest on 20,000 random cycles (64 runs) with
+no difference:
+
+========== ====== =========================================================
+revision   points registers resting on random cycles
+========== ====== =========================================================
+A          12     u_combine.scaled_ff_i[18], u_combine.sum_i[17] to [22],
+                  u_combine.sum_q[17], u_combine.sum_q[19] to [22]
+B          10     u_combine.scaled_ff_i[18], u_combine.sum_i[19] to [22],
+                  u_combine.sum_q[17], u_combine.sum_q[19] to [22]
+========== ====== =========================================================
+
+Both are out of 18,520 compare points. Run 15 left 10 (revision A) and 7
+(revision B) of the same registers undecided.
+
 Layout checks of the project's own
 ==================================
 
@@ -304,15 +326,15 @@ the project's scripts on the final netlist and database: the scan shift
 through all seven chains (``scripts/scan_shift.sh``), the four-state reset
 simulation (``scripts/four_state.sh``) and the floorplan check
 (``scripts/check_floorplan.tcl``: utilization over the L-shaped core, keep-outs,
-pin sides, macro orientation, chains and routing layers). On run 15 all three
-passed for both revisions. Flat timing across a hierarchy does not apply,
+pin sides, macro orientation, chains and routing layers). On runs 15 and 17
+all three passed for both revisions. Flat timing across a hierarchy does not apply,
 because the block is one flat level.
 
 Two more scripts cover the revisions and the hand-off:
 
 - ``scripts/compare_revisions.tcl`` (``make compare-revisions``) holds
   revision B's database to revision A's. On the placed databases of run 11
-  and the final databases of runs 14 and 15 it passes. It fails on a copy of
+  and the final databases of runs 14, 15 and 17 it passes. It fails on a copy of
   revision B with smp_valid moved up
   one track and one bank moved up one row (``FAIL pins ... differing:
   smp_valid`` and ``FAIL SRAM placement``), and on revision A compared with
@@ -322,7 +344,7 @@ Two more scripts cover the revisions and the hand-off:
   in name and direction, each mode's SDC reads without a warning, the pin
   order file matches the database and the LEF's size equals the die's
   bounding box. It passes (19 items) on the views of both revisions of runs
-  14 and 15, and fails on a LEF with one pin renamed (``FAIL lef pins missing from
+  14, 15 and 17, and fails on a LEF with one pin renamed (``FAIL lef pins missing from
   the LEF: ref_valid``).
 
 Not checked

@@ -5,7 +5,8 @@
 # smallest buffer (run 15). So load, slew and setup repair leave out the weak
 # cells, and only hold repair takes them. Load, slew and fanout repair
 # buffers with buf_4 alone: given buf_8 and buf_16 it took them for most of
-# its buffers, 81,000 um2 more than the outline allows (run 17).
+# its buffers (3,447 buf_8 at global placement, 80,700 um2 more than run 15,
+# where the outline leaves about 13,000 um2, run 17).
 set ::weak_cells {}
 set ::large_buffers {}
 foreach {list names} {

@@ -80,8 +80,16 @@ The third round continued run 15's databases. Rounds one and two were kept,
 because the change acts only under ``ECO_DONT_USE``, which they do not set, so
 a8ff20a gives them the same inputs and commands as 772e0f2 did. Their outputs
 were copied into a second clone of a8ff20a with one common time stamp, and
-``make signoff`` was run there again. A whole clean run of a8ff20a from
-synthesis has not been made.
+``make signoff`` was run there again.
+
+A later whole ``make signoff`` on a fresh clone of 9d6c213 (release 1.0,
+whose flow is a8ff20a's), with the locked limits beside it, took 205 minutes
+on 15 cores and gave every figure below again to the last digit, and every
+stage through global routing and each ECO round read the same figures. The
+three-round flow therefore rebuilds the released databases by itself,
+without the copied rounds. With the locked copy present the lock check ran,
+and revision A gave SIGNOFF PASS with 30 checks and revision B SIGNOFF OPEN
+with 28 passed.
 
 Sign-off
 ========

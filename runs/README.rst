@@ -41,6 +41,10 @@ run what                           stage      WNS (ns) TNS (ns) hold (ns) overfl
 15  third round, A (release 1.0)   sign-off   +0.020   0        +0.029    0        0      944,678
 15  third round, B (release 1.0)   sign-off   -0.243   -1.434   +0.031    0        0      941,029
 16  decap fill on run 15's A       decks      not run  not run  not run   0        0      944,678
+17  planned broadcast, A           global rt. +0.090   0        +0.006    0        none   942,134
+17  planned broadcast, B           global rt. -0.026   -0.031   +0.032    0        none   942,581
+17  clean checkout c68bbe0, A      sign-off   +0.093   0        +0.031    0        0      945,524
+17  clean checkout c68bbe0, B      sign-off   +0.198   0        +0.015    0        0      945,090
 === ============================== ========== ======== ======== ========= ======== ====== ============
 
 DRC is the detailed router's own count; it is not counted before detailed
@@ -63,3 +67,6 @@ sign-off was stopped after its timing, so its TNS is the flow's extracted
 figure.
 Run 16 ran only the DRC and LVS of the sign-off command, which both passed,
 on run 15's routed revision A filled again with decap cells.
+Run 17's global-route rows are the flow's figures after the repairs there;
+its sign-off rows are the whole sign-off's, with both verdicts SIGNOFF FAIL
+(see its record).
