@@ -22,7 +22,7 @@ use_cells_for setup
 
 source flow/eco_result.tcl
 puts "Before the ECO"
-set before_figures [eco_figures]
+set before_figures [eco_figures before]
 
 # REPAIR
 # Every instance's master, place and nets are recorded, so that the wires of
@@ -51,11 +51,14 @@ global_route -start_incremental
 # the banks, and its far registers see a slow edge (0.39 ns at slow on sample
 # lane 1 in run 12, 0.34 ns at typical against a limit of 0.15). Each
 # register clock pin over 0.15 ns at the slow corner gets a clock buffer of its
-# own beside it; the hold and setup repair below then see its delay.
+# own beside it; the hold and setup repair below then see its delay. The lane
+# clock gates are left out: a buffer at a gate delays the lane's whole gated
+# branch, and in run 17 that made revision B's hold -0.007 ns on a scan path
+# into symbol lane 3, so the round was not kept.
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set prefix "eco_[string map {_eco {}} $::env(ECO_NAME)]"
 set count 0
-foreach pin [get_pins -hierarchical */CLK] {
+foreach pin [all_registers -edge_triggered -clock_pins] {
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew <= 0.150} continue
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -227,6 +230,27 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
     }
 }
+
+# Nets with partial parasitics in the input are routed again as well. Their
+# pins are unchanged, so the driver is disconnected and connected again to
+# make the incremental global router route them.
+foreach net [dict get $before_figures partial] {
+    set driver ""
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            set driver $pin
+            break
+        }
+    }
+    if {$driver eq ""} {
+        error "no driver on [$net getName], which has partial parasitics"
+    }
+    $driver disconnect
+    $driver connect $net
+    dict set touched [$net getName] $net
+    puts "ECO: [$net getName] has partial parasitics and is routed again"
+}
+
 puts "ECO: [dict size $touched] nets to route again"
 dict for {name net} $touched {
     set wire [$net getWire]
@@ -263,7 +287,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/$::env(ECO_NAME)_after.spef
 read_corner_spefs $::env(RESULTS_DIR)/$::env(ECO_NAME)_after.spef
 puts "After the ECO"
-set after_figures [eco_figures]
+set after_figures [eco_figures after]
 
 # A round that leaves setup, hold or the electrical figure worse than its
 # input is not kept, and its input goes on as its output.
