@@ -37,8 +37,8 @@ The width rounds up to 3,699 sites (1,775.52 um), which gives 1,879,066 um2
 of free area. Earlier outlines were 3,584 sites (the synthesized area plus
 20%, spent before the tree) and 3,784 sites (runs 06 and 10, 48.1%).
 
-Run 17 ended with 945,524 um2 of cells in revision A, 50.3% of the free
-area, and 945,090 um2 in revision B, 55.3%.
+Run 18, the release run, ended with 945,524 um2 of cells in revision A,
+50.3% of the free area, and 945,370 um2 in revision B, 55.3%.
 
 Run 15 ended with 944,678 um2 of cells in revision A, 50.3% of the free area.
 Placement left 871,181 um2 (46.4%). The clock tree and its hold buffers added
@@ -332,6 +332,22 @@ the final report, take the sign-off corners' capacitance: the kit's nominal
 figures times 1.12 at the slow corner and 0.88 at the fast one
 (``flow/corner_rc.tcl``).
 
+ECO rounds
+----------
+
+The routed database goes through three ECO rounds (``flow/eco.tcl``), each on
+the parasitics extracted from its input. A round buffers every register
+clock pin over 0.15 ns of slew at the slow corner with a clock buffer of its
+own, splits each net over its slew or load limit near its far loads, repairs
+setup and then hold, and routes the nets that it changed again. The lane
+clock gates get no pin buffer: a buffer there delays the whole gated branch
+of a lane, and in run 17 that cost revision B's first round 22 ps of hold.
+A net whose extracted network leaves a pin out, although its layout is
+connected, is routed again in the next round (run 17 had one, net15525).
+Each round is extracted once more, and a round that leaves setup, hold, the
+slew and load pins or the number of such nets worse than its input is not
+kept.
+
 ``make report-lanes STAGE_ODB=...`` counts each lane's flops in its own
 channel, in the spine and across a column, and lists the longest write-back,
 read-capture and error-broadcast net of each lane. ``make image-lanes`` draws
@@ -397,7 +413,10 @@ sample lane 1's product adder, whose last gate sits in the upper west
 channel and whose register stands 380 um south in the spine (2.55 ns of slew
 against 2.51), and two of sample lane 1's register clock pins at 323 ps
 against 150 ps at typical. The ECO's first round mended both but was not
-kept for a hold miss of 7 ps (run 17).
+kept for a hold miss of 7 ps (run 17). That miss came from clock buffers on
+two lane clock gates, which the ECO no longer places (ECO rounds), and in run
+18 the first round was kept with both items mended: revision B meets setup
+by 0.182 ns and hold by 0.033 ns, with no pin over its slew limit.
 
 Placed results
 ==============

@@ -301,10 +301,10 @@ Equivalence of the netlists
 
 The sign-off command's rtl check compares the final netlist of each
 revision with the RTL, with scan_en and scan_mode held at 0. It is not a full
-proof in either revision. In run 17 it proved every output, clock, reset and
-macro input, but the next states of the combiner's widest sum and scaled
-error bits stayed undecided and rest on 20,000 random cycles (64 runs) with
-no difference:
+proof in either revision. In runs 17 and 18 it proved every output, clock,
+reset and macro input, but the next states of the combiner's widest sum and
+scaled error bits stayed undecided and rest on 20,000 random cycles (64 runs)
+with no difference:
 
 ========== ====== =========================================================
 revision   points registers resting on random cycles
@@ -326,7 +326,7 @@ the project's scripts on the final netlist and database: the scan shift
 through all seven chains (``scripts/scan_shift.sh``), the four-state reset
 simulation (``scripts/four_state.sh``) and the floorplan check
 (``scripts/check_floorplan.tcl``: utilization over the L-shaped core, keep-outs,
-pin sides, macro orientation, chains and routing layers). On runs 15 and 17
+pin sides, macro orientation, chains and routing layers). On runs 15, 17 and 18
 all three passed for both revisions. Flat timing across a hierarchy does not apply,
 because the block is one flat level.
 

@@ -45,6 +45,8 @@ run what                           stage      WNS (ns) TNS (ns) hold (ns) overfl
 17  planned broadcast, B           global rt. -0.026   -0.031   +0.032    0        none   942,581
 17  clean checkout c68bbe0, A      sign-off   +0.093   0        +0.031    0        0      945,524
 17  clean checkout c68bbe0, B      sign-off   +0.198   0        +0.015    0        0      945,090
+18  clean checkout 2ee94ec, A      sign-off   +0.114   0        +0.031    0        0      945,524
+18  clean checkout 2ee94ec, B      sign-off   +0.182   0        +0.033    0        0      945,370
 === ============================== ========== ======== ======== ========= ======== ====== ============
 
 DRC is the detailed router's own count; it is not counted before detailed
@@ -70,3 +72,4 @@ on run 15's routed revision A filled again with decap cells.
 Run 17's global-route rows are the flow's figures after the repairs there;
 its sign-off rows are the whole sign-off's, with both verdicts SIGNOFF FAIL
 (see its record).
+Run 18's rows are the whole sign-off's, with both verdicts SIGNOFF PASS.

@@ -9,21 +9,21 @@ kowari_dfe-a,hold_slack_ns,0.031423
 kowari_dfe-a,max_delays_ns,7
 kowari_dfe-a,period_ns,8.5106
 kowari_dfe-a,power_mw,139.491
-kowari_dfe-a,setup_slack_ns,0.092788
+kowari_dfe-a,setup_slack_ns,0.113769
 kowari_dfe-a,synth_cells,104657
 kowari_dfe-a,timed_endpoints,23646
 kowari_dfe-a,wire_length_um,2.61247e+06
 kowari_dfe-b,bench_cycles_per_symbol,12
-kowari_dfe-b,cell_area_um2,945090
+kowari_dfe-b,cell_area_um2,945370
 kowari_dfe-b,core_area_um2,3.17452e+06
 kowari_dfe-b,die_area_um2,3.24956e+06
 kowari_dfe-b,excepted_endpoints,1886
 kowari_dfe-b,exceptions,10
-kowari_dfe-b,hold_slack_ns,0.014891
+kowari_dfe-b,hold_slack_ns,0.033216
 kowari_dfe-b,max_delays_ns,7
 kowari_dfe-b,period_ns,8.5106
-kowari_dfe-b,power_mw,140.148
-kowari_dfe-b,setup_slack_ns,0.198384
+kowari_dfe-b,power_mw,140.124
+kowari_dfe-b,setup_slack_ns,0.181553
 kowari_dfe-b,synth_cells,104657
 kowari_dfe-b,timed_endpoints,23634
-kowari_dfe-b,wire_length_um,2.72335e+06
+kowari_dfe-b,wire_length_um,2.72246e+06
