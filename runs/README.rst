@@ -47,6 +47,8 @@ run what                           stage      WNS (ns) TNS (ns) hold (ns) overfl
 17  clean checkout c68bbe0, B      sign-off   +0.198   0        +0.015    0        0      945,090
 18  clean checkout 2ee94ec, A      sign-off   +0.114   0        +0.031    0        0      945,524
 18  clean checkout 2ee94ec, B      sign-off   +0.182   0        +0.033    0        0      945,370
+19  second clean checkout, A      sign-off   +0.114   0        +0.031    0        0      945,524
+19  second clean checkout, B      sign-off   +0.182   0        +0.033    0        0      945,370
 === ============================== ========== ======== ======== ========= ======== ====== ============
 
 DRC is the detailed router's own count; it is not counted before detailed
@@ -73,3 +75,5 @@ Run 17's global-route rows are the flow's figures after the repairs there;
 its sign-off rows are the whole sign-off's, with both verdicts SIGNOFF FAIL
 (see its record).
 Run 18's rows are the whole sign-off's, with both verdicts SIGNOFF PASS.
+Run 19 repeated run 18 on a second clean checkout of the same commit and
+read the same figures; its release bars passed in both revisions.

@@ -12,55 +12,50 @@ two-port SRAMs and an L-shaped outline. Revision B re-implements the same
 netlist in a smaller outline, with the aligner's strip taken out of the notch
 floor.
 
-<img src="runs/images/routed_run17_a.png" width="320" alt="Routed revision A, run 17">
+<img src="runs/images/routed_run18_a.png" width="320" alt="Routed revision A, run 18">
 
 ## Targets and results
 
-Every figure below comes from run 17, one `make signoff` on a clean checkout
-of commit c68bbe0 with the locked limits beside it (runs/17). The whole `signoff run` of revision A
-gives SIGNOFF FAIL on one check alone: one routed net (net15525, a reset net
-of the ring's read side) has partial extracted parasitics, although routing,
-antennas and LVS pass. Every other check passes, timing and the slew limits
-included. Revision B gives SIGNOFF FAIL: its setup now passes (+0.198 ns),
-which left run 15's pending row for it with nothing under it, two register
-clock pins of sample lane 1 exceed the 150 ps clock slew limit at typical,
-and one net exceeds the slew limit (open). These three items now stand in
-signoff/pending with their causes. Neither revision is signed off by run 17,
-and release 1.0 (run 15) stays the delivered release.
+Release 1.1 signs off both revisions. Every figure below comes from run 18,
+one `make signoff` on a clean checkout of commit 2ee94ec with the locked
+limits beside it (runs/18): both revisions give SIGNOFF PASS, with 30 checks
+passed each and signoff/pending empty, and the project's own checks pass.
+Run 19 repeated it on a second clean checkout of the same commit, for the
+release bars and the SRAM pin slews (runs/19).
 
 | target | specification | revision A | revision B | run, commit |
 |---|---|---|---|---|
-| function | bench against the model | 12 runs pass on the RTL; gate simulation passes on the synthesized and final netlists (24 items) | the same | run 17, c68bbe0 |
-| throughput | 12 cycles a symbol at six lanes | 12.00 | 12.00 | run 17, c68bbe0 (bench run `workload`) |
-| coverage | 90% of lines and branches | 100% lines, 99.7% branches | the same RTL | run 17, c68bbe0 |
-| mutants | 85% of all, 70% in control | 30 of 30; 19 of 20 in control, 3 others proved equivalent | the same RTL | run 17, c68bbe0 |
-| core clock, setup at slow | 117.5 MHz (8.5106 ns), 3% uncertainty, 5% OCV | +0.0928 ns | +0.1984 ns | run 17, c68bbe0 |
-| hold | no negative slack at any corner (50 ps) | +0.0314 ns at fast | +0.0149 ns at fast | run 17, c68bbe0 |
-| slew, load, fanout | Liberty's and the SDC's | pass | 3 slew pins on one net of sample lane 1, 2.554 ns against 2.507 (pending) | run 17, c68bbe0 |
-| SRAM input pin slew | the SRAM's Liberty (0.595 ns at slow) | at most 0.294 ns | at most 0.287 ns | run 17, c68bbe0 (`make report-broadcast`) |
-| clock slew, skew at port registers | 150 ps at typical; 2% of the period | pass | 2 clock pins at 322.69 ps (pending); skew pass | run 17, c68bbe0 |
-| parasitics | every routed net extracted | 1 net partial (pending) | pass | run 17, c68bbe0 |
-| utilization | 50% (A), 55% (B) of the free area | 50.3% (945,524 um2 of cells) | 55.3% (945,090 um2) | run 17, c68bbe0 (`make final-checks`) |
-| die area | at most 3,249,556 um2 | 3,249,556 um2 | the same bounding box | run 17, c68bbe0 (`goals`) |
-| scan | seven chains, one on the sample clock | 7 chains (6 of 880, 1 of 73) shift without error on the final netlist | the same chains, pass | run 17, c68bbe0 (`scripts/scan_shift.sh`) |
-| reset | no control output unknown after reset | four-state simulation passes on the final netlist | passes | run 17, c68bbe0 (`scripts/four_state.sh`) |
-| routing, antennas | clean | pass | pass | run 17, c68bbe0 |
-| DRC, LVS | clean, no waiver | pass (DRC with the extra rules, LVS) | pass (DRC with the extra rules, LVS) | run 17, c68bbe0 |
-| power | from the workload's activity | 139.5 mW at 117.5 MHz | 140.1 mW | run 17, c68bbe0 |
-| static IR drop | 3% per rail | 0.15% (worst rail) | 0.17% (worst rail) | run 17, c68bbe0 |
-| equivalence, structure, crossings | proved | pass | pass | run 17, c68bbe0 |
-| RTL against the final netlist | proved | pass, but not a full proof: 12 of 18,520 compare points (u_combine.scaled_ff_i[18], sum_i[17] to [22], sum_q[17], sum_q[19] to [22]) rest on 64 random runs of 20,000 cycles | pass, but not a full proof: 10 points (u_combine.scaled_ff_i[18], sum_i[19] to [22], sum_q[17], sum_q[19] to [22]) rest on the same random runs | run 17, c68bbe0 |
-| logic cells | about 31,000 (locked plan: 62,000) | 51,442 logic cells; the size check passes | the same netlist | run 17, c68bbe0 (`size`) |
-| revision B against A | same netlist, pins but the notch floor's kept | | [frozen] logic and ports pass; `make compare-revisions` passes | run 17, c68bbe0 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | 19 items read back | 19 items read back | run 17, c68bbe0 (`make check-views`) |
-| release bars | `signoff run --release` | not run on run 17 | not run on run 17 | |
+| function | bench against the model | 12 runs pass on the RTL; gate simulation passes on the synthesized and final netlists (24 items) | the same | run 18, 2ee94ec |
+| throughput | 12 cycles a symbol at six lanes | 12.00 | 12.00 | run 18, 2ee94ec (bench run `workload`) |
+| coverage | 90% of lines and branches | 100% lines, 99.7% branches | the same RTL | run 18, 2ee94ec |
+| mutants | 85% of all, 70% in control | 30 of 30; 18 of 20 in control (99 and 106 survive, both proved equivalent in `tests/formal`), 1 other proved equivalent; 19 of 20 in one of run 19's runs | the same RTL | run 18, 2ee94ec |
+| core clock, setup at slow | 117.5 MHz (8.5106 ns), 3% uncertainty, 5% OCV | +0.1138 ns | +0.1816 ns | run 18, 2ee94ec |
+| hold | no negative slack at any corner (50 ps) | +0.0314 ns at fast | +0.0332 ns at fast | run 18, 2ee94ec |
+| slew, load, fanout | Liberty's and the SDC's | pass (worst slew 2.268 ns against 2.507) | pass (worst slew 2.312 ns) | run 18, 2ee94ec |
+| SRAM input pin slew | the SRAM's Liberty (0.595 ns at slow) | at most 0.294 ns | at most 0.287 ns | run 19, 2ee94ec (`make report-broadcast`) |
+| clock slew, skew at port registers | 150 ps at typical; 2% of the period | 119.5 ps; skew 0.272 ns | 89.3 ps; skew 0.207 ns | run 18, 2ee94ec |
+| parasitics | every routed net extracted | pass | pass | run 18, 2ee94ec |
+| utilization | 50% (A), 55% (B) of the free area | 50.3% (945,524 um2 of cells) | 55.3% (945,370 um2) | run 18, 2ee94ec (`make final-checks`) |
+| die area | at most 3,249,556 um2 | 3,249,556 um2 | the same bounding box | run 18, 2ee94ec (`goals`) |
+| scan | seven chains, one on the sample clock | 7 chains (6 of 880, 1 of 73) shift without error on the final netlist | the same chains, pass | run 18, 2ee94ec (`scripts/scan_shift.sh`) |
+| reset | no control output unknown after reset | four-state simulation passes on the final netlist | passes | run 18, 2ee94ec (`scripts/four_state.sh`) |
+| routing, antennas | clean | pass | pass | run 18, 2ee94ec |
+| DRC, LVS | clean, no waiver | pass (DRC with the extra rules, LVS) | pass (DRC with the extra rules, LVS) | run 18, 2ee94ec |
+| power | from the workload's activity | 139.5 mW at 117.5 MHz | 140.1 mW | run 18, 2ee94ec |
+| static IR drop | 3% per rail | 0.15% (VSS) | 0.17% (VSS) | run 18, 2ee94ec |
+| equivalence, structure, crossings | proved | pass | pass | run 18, 2ee94ec |
+| RTL against the final netlist | proved | pass, but not a full proof: 12 of 18,520 compare points (u_combine.scaled_ff_i[18], sum_i[17] to [22], sum_q[17], sum_q[19] to [22]) rest on 64 random runs of 20,000 cycles | pass, but not a full proof: 10 points (u_combine.scaled_ff_i[18], sum_i[19] to [22], sum_q[17], sum_q[19] to [22]) rest on the same random runs | run 18, 2ee94ec |
+| logic cells | about 31,000 (locked plan: 62,000) | 51,442 logic cells; the size check passes | the same netlist | run 18, 2ee94ec (`size`) |
+| revision B against A | same netlist, pins but the notch floor's kept | | [frozen] logic and ports pass; `make compare-revisions` passes | run 18, 2ee94ec |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | 19 items read back | 19 items read back | run 18, 2ee94ec (`make check-views`) |
+| release bars | `signoff run --release` | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | run 19, 2ee94ec |
 
 ## Releases
 
 | release | flow commit | run | revision A | revision B |
 |---|---|---|---|---|
 | 1.0 (tag release-1.0) | a8ff20a (documents 9d6c213) | 15 | SIGNOFF PASS (30 checks with the lock) | SIGNOFF OPEN: setup -0.2429 ns, 2 SRAM pin slews; not signed off |
-| none | c68bbe0 (main) | 17 | SIGNOFF FAIL: one net with partial parasitics | SIGNOFF FAIL: clock pin slew, stale pending row; open: one slew net |
+| 1.1 (tag release-1.1) | 2ee94ec (records from 7fd8b5c on) | 18, 19 | SIGNOFF PASS (30 checks; release bars 31) | SIGNOFF PASS (30 checks; release bars 31) |
 
 The lane count chosen at the first synthesis is six (runs/01), so the core
 clock is 117.5 MHz and a symbol takes 12 cycles, as the requirements allow for
@@ -77,19 +72,29 @@ run against older nine-lane cases and is not in CI.
   a planned tree (runs/17); timing repair on the global routes and an ECO in
   three rounds, all timed with sign-off's parasitic corners; fill with decap
   cells (runs/16); the hand-off views of both revisions and their read-back
-  check; the integration notes (doc/integration.rst).
-- Open: revision A's net with partial parasitics, and revision B's two
-  clock pins and one slew net (signoff/pending, with causes). The ECO's first
-  round mended revision B's items but was not kept, because it left hold at
-  -0.007 ns, and its later rounds repeated it exactly (runs/17).
-- Release 1.0 (flow a8ff20a, run 15) stays the delivered release: revision A
-  signed off, revision B not. The flow on main is run 17's (c68bbe0), which
-  closes revision B's setup and SRAM pin slews but signs off neither
-  revision, so no release 1.1 is made. Build the views with `make views
-  REV=a` and `make views REV=b` after `make signoff` (or after the
-  revision's `make gds`).
+  check; the integration notes (doc/integration.rst); release 1.1 with both
+  revisions signed off.
+- Revision B: signed off from revision A's scan netlist in its smaller
+  outline (runs/18). The ECO gives no clock buffer to a lane clock gate, and
+  a net whose extracted network leaves a pin out is routed again.
+- Open: nothing in signoff/pending. Known weaknesses, none of them a miss:
+  - the rtl check's undecided compare points above rest on random cycles,
+    not on a proof;
+  - the error broadcast's branches in the lanes span up to 880 um, because
+    the update products of a lane are spread that far, and they set revision
+    A's worst path (+0.114 ns);
+  - the ECO's split rule can put a second buffer beside an earlier split
+    buffer in a later round, which leaves the long wire as it was, so
+    revision A's last load miss took one round more (runs/17, runs/18);
+  - why the extractor left one routed pin of net15525 apart in run 17 was
+    not found; the ECO now routes such a net again;
+  - control mutants 99 and 106 survive the bench, and only the project's
+    own proofs show them equivalent; the command proved 106 in run 17 and
+    in one of run 19's four sign-off runs, but not in the others.
+- Build the views with `make views REV=a` and `make views REV=b` after
+  `make signoff` (or after the revision's `make gds`).
 - `make signoff` runs both revisions side by side on seven threads each; on
-  15 cores run 17 took 3 hours 21 minutes. Flat timing across a hierarchy
+  15 cores run 18 took 2 hours 41 minutes. Flat timing across a hierarchy
   does not apply: the block is one flat level.
 
 ## Layout of the repository
