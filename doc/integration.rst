@@ -202,8 +202,9 @@ which joins the straps from TopMetal2.
 
 The free space in the rows is filled with the kit's decap cells
 (sg13g2_decap_8 and sg13g2_decap_4), and the gaps narrower than a decap cell
-with fillers. Run 16 showed DRC and LVS clean with this fill. Releases up
-to 1.0 had fillers alone, and so no decap cells.
+with fillers. Run 16 showed DRC and LVS clean with this fill, and release
+1.1 (runs 18 and 19) has it in both revisions. Releases up to 1.0 had
+fillers alone, and so no decap cells.
 
 The requirement allows a static IR drop of 3% per rail for the whole chip. In
 a hierarchy the drops of the levels add, so the top level must keep its own
@@ -211,7 +212,8 @@ share, from its supply to the block's TopMetal1 straps, below 3% less the
 block's own measured drop. The block's drop is measured at the workload's
 power with the supply fed at the TopMetal1 pins, and the figure is recorded in
 the project overview (Targets and results, static IR drop) and in the run
-record (Run 15: make signoff from a clean checkout, section Sign-off).
+record (Run 18: ECO clock pins and nets with partial parasitics, section
+Sign-off).
 
 SRAMs
 =====
