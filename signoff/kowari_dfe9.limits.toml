@@ -76,3 +76,11 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_symbol"
 max = 8.0
+
+# OUTLINE
+# Revision A's bounding box, 1,961.76 x 1,931.58 um (3,789,296.4 um2), set so
+# that the final cells fill 50% of the free area.
+
+[[goal]]
+figure = "die_area_um2"
+max = 3789297
