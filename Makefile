@@ -391,12 +391,12 @@ model:
 # copied Makefile. Only files whose content changed are replaced in the copy,
 # so its stages follow content as the released ones do.
 DFE9 = build/kowari_dfe9
-DFE9_SOURCES = Makefile rtl tb constraints flow scripts tests/scan tests/four_state
+DFE9_SOURCES = Makefile rtl tb constraints flow scripts tests/formal tests/scan tests/four_state
 DFE9_PATCHES = $(sort $(wildcard kowari_dfe9/*.patch))
 DFE9_CONFIG = signoff/kowari_dfe9.toml
 DFE9_MAKE = $(MAKE) --no-print-directory -C $(DFE9)
 
-.PHONY: dfe9-sources dfe9-function dfe9-synth dfe9-place dfe9-grt dfe9-ci check-released
+.PHONY: dfe9-sources dfe9-function dfe9-synth dfe9-place dfe9-grt dfe9-ci dfe9-signoff dfe9-checks check-released
 dfe9-sources:
 	rm -rf $(DFE9).new
 	mkdir -p $(DFE9).new
@@ -426,3 +426,31 @@ check-released: model
 
 dfe9-ci: dfe9-sources
 	signoff run $(DFE9_CONFIG) --only lock,design,bench --out build/signoff/dfe9-ci
+
+# The derivative from a clean checkout: synthesis to GDS in its own build
+# copy on eight threads, the whole sign-off of revision A with its figures
+# recorded under its own name, and the project's own checks at nine lanes.
+# Every check runs, and the target fails at the end if any check failed.
+DFE9_CORES = 8
+
+dfe9-signoff: dfe9-sources
+	$(DFE9_MAKE) REV=a NUM_CORES=$(DFE9_CORES) build/flow/a/results/6_final.gds
+	status=0; \
+	signoff run $(DFE9_CONFIG) -D rev=a --record --out build/signoff/kowari_dfe9-a || status=1; \
+	$(DFE9_MAKE) REV=a final-checks || status=1; \
+	$(MAKE) --no-print-directory dfe9-checks || status=1; \
+	exit $$status
+
+# Four-state simulation, the reset cone and the formal proofs on the
+# nine-lane RTL
+DFE9_PROOFS = preamble_tag symbol_sum
+
+dfe9-checks: dfe9-sources
+	cd $(DFE9) && WORK=build/checks/four_state_rtl scripts/four_state.sh rtl
+	cd $(DFE9) && WORK=build/checks/reset_cone scripts/reset_cone.sh
+	cd $(DFE9)/tests/formal && for proof in $(DFE9_PROOFS); do \
+		for task in prove cover; do \
+			sby -f $$proof.sby -d ../../build/formal/$${proof}_$$task $$task || exit 1; \
+		done; \
+	done
+
