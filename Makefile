@@ -424,8 +424,12 @@ check-released: model
 	release/check.sh
 	git diff --exit-code --stat -- tests/cases
 
+# The derivative's function checks, and its flow through detailed placement
+# held to its floorplan targets and the early sign-off
 dfe9-ci: dfe9-sources
 	signoff run $(DFE9_CONFIG) --only lock,design,bench --out build/signoff/dfe9-ci
+	$(DFE9_MAKE) REV=a ci-flow
+	signoff run $(DFE9_CONFIG) --early $(DFE9)/build/flow/a/results/3_5_place_dp.odb --out build/signoff/dfe9-early
 
 # The derivative from a clean checkout: synthesis to GDS in its own build
 # copy on eight threads, the whole sign-off of revision A with its figures
@@ -434,7 +438,7 @@ dfe9-ci: dfe9-sources
 DFE9_CORES = 8
 
 dfe9-signoff: dfe9-sources
-	$(DFE9_MAKE) REV=a NUM_CORES=$(DFE9_CORES) build/flow/a/results/6_final.gds
+	$(DFE9_MAKE) REV=a NUM_CORES=$(DFE9_CORES) build/flow/a/results/3_scan.v build/flow/a/results/6_final.gds
 	status=0; \
 	signoff run $(DFE9_CONFIG) -D rev=a --record --out build/signoff/kowari_dfe9-a || status=1; \
 	$(DFE9_MAKE) REV=a final-checks || status=1; \

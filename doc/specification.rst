@@ -566,6 +566,8 @@ patch                 change
                       reads the ``common.sdc`` beside it
 ``flow.patch``        the ten-SRAM floorplan and the flow settings of the
                       derivative
+``formal.patch``      the nine-lane parameters of the formal proofs, and the
+                      combiner's extra terms stage in ``preamble_tag``
 ===================== ==========================================================
 
 The derivative's cases are in ``tests/cases/kowari_dfe9``, written by the same

@@ -296,6 +296,38 @@ phase that reads tap 0 to the taken sum.
 
 The prove task takes about 40 s and the cover task about 5 minutes.
 
+Nine lanes
+----------
+
+The derivative's copy of the proofs takes ``formal.patch``, which sets the
+nine-lane parameters of the sequencer and the lane (eight taps, an 8-bit bank
+address and the two-slot delay). At nine lanes the combiner registers the
+preamble flag and symbol once more before the partial sum, so preamble_tag
+carries both through that stage and compares them at the slicer step, two
+cycles after sum_load. symbol_sum runs induction at 40 steps (20 cycles),
+which spans the 15 cycles from the read of tap 0 at phase 6 of the slot before
+to the taken sum, with the released margin of five cycles. It needs 32 steps,
+and 30 leave it undecided. preamble_tag needs 4 steps and keeps 20, and both
+cover tasks keep their depths. ``make dfe9-checks`` runs all four tasks.
+
+============ ====== ===== ============================== =========
+proof        task   depth result                         wall time
+============ ====== ===== ============================== =========
+preamble_tag prove  20    pass                           1 s
+preamble_tag cover  80    both reached at step 55        5 s
+symbol_sum   prove  40    pass                           5 s
+symbol_sum   cover  160   reached at steps 105 and 121   2 min
+============ ====== ===== ============================== =========
+
+A fault was planted in a scratch copy of the RTL for each proof (sum_load
+taken at phase 1, and product_valid low for tap 3). Each prove task then gave
+no verdict, and a bounded check from reset found the failure at step 52 and
+at step 105. An induction depth below the minimum also left each proof
+undecided, and a cover depth below the last reached step (50 and 110) failed
+each cover task. Note that a real fault shows as no verdict rather than a
+counterexample, because the first slicer step after reset lies beyond the
+induction depth. The same holds at six lanes.
+
 Equivalence of the netlists
 ===========================
 
@@ -610,8 +642,6 @@ Not checked
 - Timing of the gate netlist: the bench drives and samples half a cycle apart
   and is meant for zero-delay simulation.
 - Register handshakes with reg_req timing unrelated to clk_core.
-- Nine lanes: the formal proofs in ``tests/formal`` are for the six-lane
-  parameters and were not run at nine lanes.
 - Nine lanes: the tap 7 reruns and the scratch RTL edits move the write-back
   of the last tap in every lane together, as a stage in the common schedule
   would. A fault in one lane alone was not modelled.
