@@ -396,7 +396,7 @@ DFE9_PATCHES = $(sort $(wildcard kowari_dfe9/*.patch))
 DFE9_CONFIG = signoff/kowari_dfe9.toml
 DFE9_MAKE = $(MAKE) --no-print-directory -C $(DFE9)
 
-.PHONY: dfe9-sources dfe9-function dfe9-synth dfe9-place dfe9-grt dfe9-ci dfe9-signoff dfe9-checks check-released
+.PHONY: dfe9-sources dfe9-function dfe9-synth dfe9-place dfe9-grt dfe9-ci dfe9-signoff dfe9-checks dfe9-image check-released
 dfe9-sources:
 	rm -rf $(DFE9).new
 	mkdir -p $(DFE9).new
@@ -444,6 +444,12 @@ dfe9-signoff: dfe9-sources
 	$(DFE9_MAKE) REV=a final-checks || status=1; \
 	$(MAKE) --no-print-directory dfe9-checks || status=1; \
 	exit $$status
+
+# The routed picture of the README, reduced to 800 x 900 pixels in 32 colours
+dfe9-image:
+	$(DFE9_MAKE) REV=a image-final
+	convert $(DFE9)/build/flow/a/routed.png -filter point -resize 800x900 -colors 32 \
+		PNG8:runs/images/routed_dfe9_a.png
 
 # Four-state simulation, the reset cone and the formal proofs on the
 # nine-lane RTL

@@ -585,7 +585,7 @@ Placement
 The release's placement steps carry over: the bank port registers fixed in
 front of their pins for global placement, the error broadcast built as a
 planned tree with a branch for each of the nine lanes, and repairs without
-weak buffers. Three steps are the derivative's own:
+weak buffers. Four steps are the derivative's own:
 
 - Synthesis shares one gate on each error bit between the three sample
   lanes' error registers. The gate is copied for every further lane before
@@ -596,6 +596,23 @@ weak buffers. Three steps are the derivative's own:
   as they arrive and the final partial sum, are fixed together for global
   placement in the south of the spine, a quarter of the core's height up
   (run 25).
+- Before setup repair on the legal placement, every register whose input
+  misses by less than 0.5 ns, and whose output has at least 1.5 ns more
+  slack, is moved onto the last gate of its input logic, with any buffer that
+  placement put on that wire, and legalized (``flow/register_moves.tcl``).
+  The long wire then lies on the output, where the time is. Registers at an
+  SRAM pin stay where they are. Global placement had drawn such registers
+  toward their loads (run 25). In run 28 it moved 148, among them the
+  feedback and replica lanes' scaled errors and the sample lanes' update
+  products, and took setup at placement from -0.104 to +0.065 ns.
+
+The sample lanes 1 and 2 share the west column's northern channel, whose
+rows hold about 186,000 um2 at 65% against their 326,000 um2 (the area table
+above), so more than half of their logic, mostly the update and product
+stages, stands in the spine's north end. Their paths then lie between the
+channel and the spine, which is where their update products missed in run
+25. The register moves above answer that at its cost, the wire from the
+logic to its register, and we kept the west column's order of the plan.
 
 Power grid
 ----------

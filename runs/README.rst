@@ -61,6 +61,11 @@ run what                           stage      WNS (ns) TNS (ns) hold (ns) overfl
 25  dfe9 A, tree and global route  global rt. -0.166   -0.852   +0.010    0        none   1,222,766
 26  dfe9 A, errors in the cluster  placement  -0.077   not read not read  0        none   1,134,285
 26  dfe9 A, tree and global route  global rt. -0.442   -3.839   +0.031    0        none   1,222,594
+27  dfe9 A, run 25 routed          ECO        +0.046   0        +0.030    0        0      not recorded
+28  dfe9 A, registers moved        placement  +0.065   0        -0.599    0        none   not recorded
+28  dfe9 A, tree and global route  global rt. -0.136   -0.412   -0.005    0        none   not recorded
+28  dfe9 A, routed and ECO         sign-off   +0.276   0        +0.030    0        0      1,222,632
+29  dfe9 A, clean checkout 4419335 sign-off   +0.276   0        +0.030    0        0      1,222,632
 === ============================== ========== ======== ======== ========= ======== ====== ============
 
 DRC is the detailed router's own count; it is not counted before detailed
@@ -97,3 +102,7 @@ global-route rows are the flow's own figures after its repairs there.
 sources' check took 10 min 39 s on a clean clone of 3ff78c8 and 10 min 43 s
 on one of 9b00e85, with an empty HOME (15 cores), against 16 to 17 minutes
 for release 1.1's CI.
+Run 27's row is the flow's extracted figure after its first ECO round; the
+run was stopped in the second. Run 28's sign-off row is the whole sign-off's,
+with the verdict SIGNOFF FAIL on the missing record row alone.
+Run 29's row is the whole sign-off's, SIGNOFF PASS.

@@ -27,3 +27,17 @@ kowari_dfe-b,setup_slack_ns,0.181553
 kowari_dfe-b,synth_cells,104657
 kowari_dfe-b,timed_endpoints,23634
 kowari_dfe-b,wire_length_um,2.72246e+06
+kowari_dfe9-a,bench_cycles_per_symbol,8
+kowari_dfe9-a,cell_area_um2,1.22263e+06
+kowari_dfe9-a,core_area_um2,3.70815e+06
+kowari_dfe9-a,die_area_um2,3.7893e+06
+kowari_dfe9-a,excepted_endpoints,1896
+kowari_dfe9-a,exceptions,10
+kowari_dfe9-a,hold_slack_ns,0.03003
+kowari_dfe9-a,max_delays_ns,7
+kowari_dfe9-a,period_ns,7.2727
+kowari_dfe9-a,power_mw,199.197
+kowari_dfe9-a,setup_slack_ns,0.275672
+kowari_dfe9-a,synth_cells,131982
+kowari_dfe9-a,timed_endpoints,29522
+kowari_dfe9-a,wire_length_um,3.21347e+06

@@ -62,7 +62,7 @@ clock is 117.5 MHz and a symbol takes 12 cycles, as the requirements allow for
 fewer than nine lanes. The nine-lane arrangement is built as a derivative,
 below.
 
-## Nine-lane derivative kowari_dfe9 (not signed off)
+## Nine-lane derivative kowari_dfe9
 
 `kowari_dfe9` is the requirements' planned arrangement: the same RTL with
 nine lanes, ten 256x32 SRAMs and clk_core at 137.5 MHz, one symbol every 8
@@ -70,26 +70,39 @@ cycles (17.19 Msym/s), in the revision A outline. Its differences from the
 release are patches in `kowari_dfe9/`, applied by make to a copy of the
 released sources in `build/kowari_dfe9`, so the released block rebuilds
 exactly as released (`release/check.sh` in `make ci`). Its sign-off
-configuration is `signoff/kowari_dfe9.toml`. It has been placed and globally
-routed, and nothing later: it is not signed off.
+configuration is `signoff/kowari_dfe9.toml`. `make dfe9-signoff` builds
+revision A from a clean checkout and signs it off. Run 29 did that on a clean
+checkout of 4419335 and gave SIGNOFF PASS for kowari_dfe9-a. Revision B
+of the derivative is not signed off yet.
 
-| target | specification | measured | run, commit |
+<img src="runs/images/routed_run28_dfe9_a.png" width="320" alt="Routed kowari_dfe9 revision A, run 28">
+
+| target | specification | revision A | run, commit |
 |---|---|---|---|
-| function | bench against the model | 12 nine-lane runs pass on the RTL | `make dfe9-function`, f83230b |
-| throughput | 8 cycles a symbol | 8.00 | `make dfe9-function`, f83230b (bench run `workload`) |
-| coverage | 90% of lines and branches | 100% lines (726), 99.7% branches (309 of 310) | `make dfe9-function`, f83230b |
-| mutants | 85% of all, 70% in control | 30 of 30; 20 of 20 in control | `make dfe9-function`, f83230b |
-| logic cells | 62,000 locked, the size check allows 1.5 times | 63,862; 6,750 registers; the size check passes | run 25, fc84c93 (`size`; the same in run 20) |
-| setup at placement | slow, 5% OCV, 0.218 ns uncertainty: WNS no worse than -0.36 ns | -0.104 ns (one endpoint, an error register of the feedback lanes) | run 25, fc84c93 |
-| hold | estimated | -0.599 ns at slow with ideal clocks before repair; +0.010 ns after the tree and the global route's repair | run 25, fc84c93 |
-| trial global route | no overflow | 0 overflow; setup -0.166 ns, TNS -0.852 ns after the flow's repairs | run 25, fc84c93 |
-| utilization | final cells 50% of the free area | 46.0% placed, 49.9% after the global route | run 25, fc84c93 (floorplan check) |
-| die area | set from the placed area | 3,789,296 um2 (1,961.76 x 1,931.58 um bounding box) | run 25, fc84c93 (`placement`) |
-| SRAM input pin slew | the SRAM's Liberty (0.595 ns at slow) | at most 0.363 ns on the global routes | run 25, fc84c93 |
-| error broadcast | one branch for each of the nine lanes | nine lanes with their own loads, slew at most 0.229 ns | run 25, fc84c93 |
-| static IR drop | 3% per rail | estimate 0.64% (VDD), 0.99% (VSS) at 212 mW, placement, OpenROAD | run 25, fc84c93 |
-| constraints | the specification's budgets and uncertainties | `--early`: sdc (23 items), constrained, exceptions pass | run 25, fc84c93 |
-| sign-off | SIGNOFF PASS | not run | |
+| function | bench against the model | 12 nine-lane runs pass on the RTL; gate simulation passes on the synthesized and final netlists (24 items) | run 29, 4419335 |
+| throughput | 8 cycles a symbol | 8.00 | run 29, 4419335 (bench run `workload`) |
+| coverage | 90% of lines and branches | 100% lines, 99.7% branches (309 of 310) | run 29, 4419335 |
+| mutants | 85% of all, 70% in control | 30 of 30; 20 of 20 in control | run 29, 4419335 |
+| core clock, setup at slow | 137.5 MHz (7.2727 ns), 3% uncertainty, 5% OCV | +0.2757 ns | run 29, 4419335 |
+| hold | no negative slack at any corner (50 ps) | +0.0300 ns at fast | run 29, 4419335 |
+| shift mode | 40 ns, 1.2 ns uncertainty | setup +2.473 ns, hold +0.0301 ns | run 29, 4419335 |
+| slew, load, fanout | Liberty's and the SDC's | pass; worst slew 0.323 ns at the ring's A_WEN against 0.595 | run 29, 4419335 |
+| SRAM input pin slew | the SRAM's Liberty (0.595 ns at slow) | at most 0.323 ns over the ten SRAMs; longest port net 111.3 um | run 29, 4419335 (`make report-broadcast`) |
+| error broadcast | one branch for each of the nine lanes | nine branches, slew at most 0.241 ns, slack at least +5.045 ns | run 29, 4419335 (`make report-broadcast`) |
+| clock slew, skew at port registers | slew 150 ps at typical; port registers within 3% of the period or 500 ps of the mean (0.5 ns on clk_core) | 85.7 ps; 0.123 ns on clk_core, 0.010 ns on clk_smp, at slow | run 29, 4419335 |
+| utilization | 50% of the free area | 49.9% (1,222,632 um2 of cells in 2,450,197 um2) | run 29, 4419335 (`make final-checks`) |
+| die area | at most 3,789,297 um2 | 3,789,296 um2 (1,961.76 x 1,931.58 um bounding box) | run 29, 4419335 (`goals`) |
+| scan | seven chains, one on the sample clock | 7 chains (6 of 1,112 to 1,113, 1 of 73) shift without error on the final netlist | run 29, 4419335 (`scripts/scan_shift.sh`) |
+| reset | no control output unknown after reset | four-state simulation passes on the RTL and the final netlist; no bank or clock gate pin has a flop with an asynchronously asserted reset in its cone | run 29, 4419335 (`make final-checks`, `make dfe9-checks`) |
+| formal proofs | at nine lanes | preamble_tag and symbol_sum prove and cover pass | run 29, 4419335 (`make dfe9-checks`) |
+| routing, antennas, parasitics | clean | pass | run 29, 4419335 |
+| DRC, LVS | clean, no waiver | pass (DRC with the extra rules, LVS) | run 29, 4419335 |
+| power | from the workload's activity | 199.2 mW: SRAMs 69.2, sequential 51.8, clock 44.7, combinational 33.5 | run 29, 4419335 |
+| static IR drop | 3% per rail | 0.185% (VDD), 0.082% (VSS) | run 29, 4419335 |
+| equivalence, structure, crossings | proved | pass, the 76 gate copies on the error branches included | run 29, 4419335 |
+| RTL against the final netlist | proved | pass, but not a full proof: 26 of 23,418 compare points (u_combine.sum_i and sum_q bits) rest on 20,000 random cycles | run 29, 4419335 |
+| logic cells | 62,000 locked, the size check allows 1.5 times | 63,862; 6,750 registers; the size check passes | run 29, 4419335 (`size`) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (lock included; record not applicable on the first recorded run) | run 29, 4419335 |
 
 ## Status
 
@@ -120,20 +133,18 @@ routed, and nothing later: it is not signed off.
   - control mutants 99 and 106 survive the bench, and only the project's
     own proofs show them equivalent; the command proved 106 in run 17 and
     in one of run 19's four sign-off runs, but not in the others.
-- Nine-lane derivative `kowari_dfe9`: closed are its specification and
-  interface sections, review rows N1 to N4, the nine-lane cases and the
-  tap 7 write-back case, its bench, coverage and mutants, synthesis, the
-  ten-SRAM floorplan and placement with a trial global route (runs 20 to
-  25). Open, as its next work: detailed routing, the ECO and sign-off, and
-  revision B. Setup on the global routes misses by 0.166 ns after the
-  flow's repairs, at the feedback lanes' error registers, which the placer
-  drew about 460 um west of the scaled error that feeds them, and at sample
-  lane 2's update
-  products, which are logic (runs 23 and 25). Fixing the feedback lanes'
-  error registers in the combiner's cluster as well made the global routes
-  worse (run 26, -0.442 ns) and was taken back. The 76 gate copies that give
-  each lane its own error branch have been through no equivalence check
-  yet. The IR figure is OpenROAD's estimate at placement.
+- Nine-lane derivative `kowari_dfe9`: revision A is signed off (run 29),
+  from its specification, bench, cases, coverage and mutants through the
+  ten-SRAM floorplan, placement, routing, the ECO and the project's own
+  checks at nine lanes (runs 20 to 29). Registers whose input logic is slow
+  and whose output has time to spare are moved onto their logic before setup
+  repair at placement (run 28). Open: revision B of the derivative, its
+  hand-off views and integration notes. Known weaknesses, none of them a
+  miss:
+  - the rtl check's 26 undecided compare points rest on random cycles;
+  - the sample lanes 1 and 2 share a channel that holds less than half of
+    their logic, so most of it stands in the spine (doc/floorplan.rst);
+  - the IR figure is static, with ideal supplies at the TopMetal1 pins.
 - Build the views with `make views REV=a` and `make views REV=b` after
   `make signoff` (or after the revision's `make gds`).
 - `make signoff` runs both revisions side by side on seven threads each; on
@@ -169,7 +180,7 @@ SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`. Nothing else is fetched.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): the released sources against release 1.1 and the model's cases (`make check-released`), model self-check, `signoff run --only lock,design,bench,coverage,mutants`, four-state simulation of the RTL, the reset cone check, both revisions through detailed placement with the flow and floorplan checks, `signoff run --early` on revision A's placed database, the bench, placement and goals checks on it, the comparison of the revisions, and the derivative's lock, design and bench (`make dfe9-ci`) |
+| `make ci` | the test command (`.ci/run` calls it): the released sources against release 1.1 and the model's cases (`make check-released`), model self-check, `signoff run --only lock,design,bench,coverage,mutants`, four-state simulation of the RTL, the reset cone check, both revisions through detailed placement with the flow and floorplan checks, `signoff run --early` on revision A's placed database, the bench, placement and goals checks on it, the comparison of the revisions, and the derivative's lock, design and bench, its revision A through detailed placement with the flow and floorplan checks, and `signoff run --early` on it (`make dfe9-ci`) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the flow stages into build/, `REV=a` or `REV=b`; `route` ends with the three ECO rounds |
 | `make signoff` | both revisions from a clean checkout to GDS, side by side, then for each the whole `signoff run --record`, the scan shift and four-state simulations of the final netlist, the floorplan check, the bank port and error broadcast report, the views and their read-back check, and at last the comparison of revision B with revision A |
 | `make views REV=a`, `make check-views REV=a` | the hand-off views of a revision in `build/flow/REV/views/` (GDS, LEF, Liberty at slow, typical and fast, netlists with and without supply pins, SPEF for each corner, SDC for func and shift, pin order) and their read-back check |
@@ -179,8 +190,11 @@ SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`. Nothing else is fetched.
 | `make image`, `make image-lanes`, `make image-final` | placed, lane-coloured and routed pictures |
 | `make model` | regenerates the bench cases from the model, six-lane and nine-lane |
 | `make dfe9-sources` | the derivative's patched copy of the sources in `build/kowari_dfe9` |
-| `make dfe9-function`, `make dfe9-ci` | the derivative's `signoff run --only lock,design,bench,coverage,mutants`, and its lock, design and bench |
+| `make dfe9-function`, `make dfe9-ci` | the derivative's `signoff run --only lock,design,bench,coverage,mutants`, and its CI part |
 | `make dfe9-synth`, `make dfe9-place`, `make dfe9-grt` | the derivative's flow stages, in its copy (`make -C build/kowari_dfe9 ...` runs any target of the copied Makefile there) |
+| `make dfe9-signoff` | the derivative's revision A from a clean checkout to GDS on eight threads, `signoff run signoff/kowari_dfe9.toml --record`, its final checks and `make dfe9-checks` |
+| `make dfe9-checks` | four-state simulation, the reset cone and the formal proofs on the nine-lane RTL |
+| `make dfe9-image` | the derivative's routed picture for this README |
 
 `make signoff` exits with an error when a flow step, one of the project's own
 checks, the views or the comparison of the revisions fails, or when a
