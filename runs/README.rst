@@ -101,7 +101,10 @@ global-route rows are the flow's own figures after its repairs there.
 ``make ci`` with the derivative's lock, design and bench and the released
 sources' check took 10 min 39 s on a clean clone of 3ff78c8 and 10 min 43 s
 on one of 9b00e85, with an empty HOME (15 cores), against 16 to 17 minutes
-for release 1.1's CI.
+for release 1.1's CI. With the derivative's revision A through detailed
+placement, its floorplan check and ``--early`` added, ``make ci`` took
+10 min 52 s on a clean clone of f94fcd5 with an empty HOME, while the
+derivative's revision B was being routed on six threads beside it.
 Run 27's row is the flow's extracted figure after its first ECO round; the
 run was stopped in the second. Run 28's sign-off row is the whole sign-off's,
 with the verdict SIGNOFF FAIL on the missing record row alone.

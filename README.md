@@ -148,8 +148,10 @@ of the derivative is not signed off yet.
 - Build the views with `make views REV=a` and `make views REV=b` after
   `make signoff` (or after the revision's `make gds`).
 - `make signoff` runs both revisions side by side on seven threads each; on
-  15 cores run 18 took 2 hours 41 minutes. Flat timing across a hierarchy
-  does not apply: the block is one flat level.
+  15 cores run 18 took 2 hours 41 minutes. `make dfe9-signoff` took 1 hour
+  34 minutes on eight threads (run 29). `make ci` took 10 min 52 s on a
+  clean clone of f94fcd5. Flat timing across a hierarchy does not apply:
+  the block is one flat level.
 
 ## Layout of the repository
 
