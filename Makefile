@@ -431,18 +431,35 @@ dfe9-ci: dfe9-sources
 	$(DFE9_MAKE) REV=a ci-flow
 	signoff run $(DFE9_CONFIG) --early $(DFE9)/build/flow/a/results/3_5_place_dp.odb --out build/signoff/dfe9-early
 
-# The derivative from a clean checkout: synthesis to GDS in its own build
-# copy on eight threads, the whole sign-off of revision A with its figures
-# recorded under its own name, and the project's own checks at nine lanes.
-# Every check runs, and the target fails at the end if any check failed.
-DFE9_CORES = 8
+# The derivative from a clean checkout, both revisions. Revision A is placed
+# first, since revision B starts from its scan netlist. Both are then built to
+# GDS side by side in the derivative's build copy, revision A on eight threads
+# and revision B on six, the counts of runs 29 and 30, and signed off side by
+# side with their figures recorded under their own names. Each gets the
+# project's checks on its final database and its views, and revision B is
+# held to revision A. Every check runs, and the target fails at the end if
+# any check failed.
+DFE9_CORES_a = 8
+DFE9_CORES_b = 6
 
 dfe9-signoff: dfe9-sources
-	$(DFE9_MAKE) REV=a NUM_CORES=$(DFE9_CORES) build/flow/a/results/3_scan.v build/flow/a/results/6_final.gds
+	$(DFE9_MAKE) REV=a NUM_CORES=$(DFE9_CORES_a) build/flow/a/results/3_scan.v
+	$(MAKE) --no-print-directory -j2 dfe9-gds-a dfe9-gds-b
 	status=0; \
-	signoff run $(DFE9_CONFIG) -D rev=a --record --out build/signoff/kowari_dfe9-a || status=1; \
-	$(DFE9_MAKE) REV=a final-checks || status=1; \
+	$(MAKE) --no-print-directory -k -j2 dfe9-check-a dfe9-check-b || status=1; \
+	$(DFE9_MAKE) compare-revisions || status=1; \
 	$(MAKE) --no-print-directory dfe9-checks || status=1; \
+	exit $$status
+
+dfe9-gds-%:
+	$(DFE9_MAKE) REV=$* NUM_CORES=$(DFE9_CORES_$*) build/flow/$*/results/6_final.gds
+
+dfe9-check-%:
+	status=0; \
+	signoff run $(DFE9_CONFIG) -D rev=$* --record --out build/signoff/kowari_dfe9-$* || status=1; \
+	$(DFE9_MAKE) REV=$* final-checks || status=1; \
+	$(DFE9_MAKE) REV=$* views || status=1; \
+	$(DFE9_MAKE) REV=$* check-views || status=1; \
 	exit $$status
 
 # The routed picture of the README, reduced to 800 x 900 pixels in 32 colours
