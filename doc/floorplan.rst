@@ -480,8 +480,8 @@ Nine-lane derivative
 
 The derivative ``kowari_dfe9`` (specification, Nine-lane derivative) is
 floorplanned by the same script, patched for ten 256x32 SRAMs
-(``kowari_dfe9/flow.patch``). Its build runs in ``build/kowari_dfe9``. Only
-revision A is built so far, with revision B's strip planned.
+(``kowari_dfe9/flow.patch``). Its build runs in ``build/kowari_dfe9``, and
+both revisions are built from it.
 
 Outline
 -------
@@ -505,7 +505,7 @@ area. Revision B's strip is 9% of that along the whole notch floor, 344.4 um
 of depth, rounded up to 92 rows.
 
 ===================== ======================= =======================
-item                  revision A              revision B (planned)
+item                  revision A              revision B
 ===================== ======================= =======================
 die (bounding box)    1,961.76 x 1,931.58     1,961.76 x 1,931.58
 die bounding box area 3,789,296 um2           3,789,296 um2

@@ -244,3 +244,106 @@ Figures that rest on estimates
   unit scaled by 1.12 and 0.88, not extractions at corner rules.
 - The static IR drop rests on the power of the workload's activity (bench
   run ``workload``).
+
+Nine-lane derivative
+====================
+
+``kowari_dfe9`` is the same block at nine lanes (Specification, Nine-lane
+derivative). Its top module and views keep the name ``kowari_dfe``, so a chip
+takes one of the two blocks, never both. ``make dfe9-signoff`` builds both of
+its revisions from a clean checkout in ``build/kowari_dfe9`` and writes each
+revision's views into ``build/kowari_dfe9/build/flow/REV/views/``, with the
+same 13 files and the same read-back check as the released block.
+
+What differs from the released block
+------------------------------------
+
+======================== ========================= ============================
+item                     released block            derivative
+======================== ========================= ============================
+lanes                    6 (2 sample, 4 symbol)    9 (3 sample, 6 symbol)
+clk_core                 117.5 MHz (8.5106 ns)     137.5 MHz (7.2727 ns)
+cycles a symbol          12                        8
+SRAMs                    ring 256x32, six banks    ring and nine banks, all
+                         512x32                    256x32
+die bounding box         1,794.72 x 1,810.62       1,961.76 x 1,931.58
+lane clock gates         6                         9
+scan chains              6 of 879 or 880, 1 of 73  6 of 1,112 or 1,113, 1 of 73
+power at the workload    about 140 mW              199.2 mW (revision A)
+======================== ========================= ============================
+
+The ports, their names and order, the clocks' pins, the modes, the register
+map and the reset behaviour are the released block's.
+
+Outline
+-------
+
+======================== ===================== =====================
+item                     revision A            revision B
+======================== ===================== =====================
+die bounding box         1,961.76 x 1,931.58   1,961.76 x 1,931.58
+notch wall (die x)       1,321.44              1,321.44
+notch floor (die y)      1,470.42              1,122.66
+notch                    640.32 x 461.16       640.32 x 808.92
+core bounding box        1,942.56 x 1,908.90   1,942.56 x 1,908.90
+======================== ===================== =====================
+
+Revision B lowers the notch floor by the aligner's strip of 92 rows and keeps
+the bounding box, every SRAM and every other pin where they are. The LEF
+obstructs the notch on every routing layer, as for the released block.
+
+Pins
+----
+
+The layers, pitches and order of every group are the released block's. Only
+the positions differ:
+
+================ ====================================================
+group            first and last pin centre (die um)
+================ ====================================================
+west, samples    smp_valid at y 842.52 to rst_smp_n at y 899.64
+west, scan       scan_en at y 952.98 to scan_out[6] at y 978.18
+west, registers  reg_req at y 1,575.00 to reg_rdata[15] at y 1,642.20
+south            out_sym[0] at x 957.12 to clk_core at x 1,005.12
+notch floor      ref_valid at x 1,341.60 to hdr_ready at x 1,362.72,
+                 at y 1,470.06 in revision A and y 1,122.30 in revision B
+================ ====================================================
+
+Port budgets
+------------
+
+The shares of the period are the released block's, so at 7.2727 ns the
+budgets are as follows. Every input is driven by sg13g2_buf_4.
+
+========================= ======== ====== ===================================
+budget (func)             clock    load   ports
+========================= ======== ====== ===================================
+35.75% (2.60 ns) in       clk_core        ref_valid, ref_sym, hdr_valid,
+                                          hdr_remote
+35.75% (2.60 ns) out      clk_core 10 fF  ref_ready, hdr_ready
+49.5% (3.60 ns) out       clk_core 30 fF  out_valid, out_sym, out_dec
+11 ns in                  clk_smp         smp_valid, smp_data
+25% (1.82 ns) out         clk_core 10 fF  reg_ack, reg_rdata
+25% (1.82 ns) in and out  clk_core 10 fF  scan_in[0..5], scan_out[0..5]
+25% (6.25 ns) in and out  clk_smp  10 fF  scan_in[6], scan_out[6]
+========================= ======== ====== ===================================
+
+In shift mode every budget is 25% of the 40 ns period, and the asynchronous
+inputs are bounded inside the block as in the released block.
+
+Power and IR drop
+-----------------
+
+The supply straps are the released block's in pitch, width and layer, over
+the larger outline. At the workload's activity revision A draws 199.2 mW
+(SRAMs 69.2, sequential 51.8, clock 44.7, combinational 33.5), and its static
+drop with the supply at the TopMetal1 pins is 0.185% on VDD and 0.082% on
+VSS (run 29). The top level keeps its own share below 3% less these figures.
+
+Status
+------
+
+Revision A is signed off (run 29). Revision B has passed every sign-off
+check but the recorded figures in a trial build (run 30): 200.2 mW, and a
+static drop of 0.220% on VDD and 0.111% on VSS. The views of both revisions
+read back, 19 items each (run 30). Neither revision is released yet.

@@ -66,6 +66,8 @@ run what                           stage      WNS (ns) TNS (ns) hold (ns) overfl
 28  dfe9 A, tree and global route  global rt. -0.136   -0.412   -0.005    0        none   not recorded
 28  dfe9 A, routed and ECO         sign-off   +0.276   0        +0.030    0        0      1,222,632
 29  dfe9 A, clean checkout 4419335 sign-off   +0.276   0        +0.030    0        0      1,222,632
+30  dfe9 B, trial from run 28     global rt. -0.172   -0.566   +0.031    0        none   not recorded
+30  dfe9 B, routed and ECO         sign-off   +0.298   0        +0.034    0        0      1,224,664
 === ============================== ========== ======== ======== ========= ======== ====== ============
 
 DRC is the detailed router's own count; it is not counted before detailed
@@ -109,3 +111,5 @@ Run 27's row is the flow's extracted figure after its first ECO round; the
 run was stopped in the second. Run 28's sign-off row is the whole sign-off's,
 with the verdict SIGNOFF FAIL on the missing record row alone.
 Run 29's row is the whole sign-off's, SIGNOFF PASS.
+Run 30's sign-off row is the whole sign-off's, with the verdict SIGNOFF FAIL
+on the missing record row alone.

@@ -104,6 +104,20 @@ of the derivative is not signed off yet.
 | logic cells | 62,000 locked, the size check allows 1.5 times | 63,862; 6,750 registers; the size check passes | run 29, 4419335 (`size`) |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (lock included; record not applicable on the first recorded run) | run 29, 4419335 |
 
+Revision B of the derivative has been built once, as a trial in the build
+copy of run 28 with the flow of f94fcd5 (run 30), not from a clean checkout.
+Its sign-off passed 30 checks and failed only `record`, since no figures of
+`kowari_dfe9-b` were recorded yet, so it is not signed off.
+
+| target | specification | revision B, run 30 |
+|---|---|---|
+| setup at slow, hold at fast | as revision A | +0.2984 ns, +0.0337 ns |
+| utilization | 55% of the free area | 55.0% (1,224,664 um2 of cells in 2,227,519 um2) |
+| power, static IR drop | workload; 3% per rail | 200.2 mW; 0.220% (VDD), 0.111% (VSS) |
+| clock slew, port register skew | 150 ps; 0.5 ns | 72.8 ps; 0.199 ns on clk_core at slow |
+| same netlist, pins but the notch floor's kept | `frozen`; `make compare-revisions` | pass; pass on the final databases |
+| project's checks | scan shift, four-state, floorplan check, views | pass; views 19 items read back |
+
 ## Status
 
 - Closed: the specification, interface and review table (R1 to R27); the
@@ -138,9 +152,11 @@ of the derivative is not signed off yet.
   ten-SRAM floorplan, placement, routing, the ECO and the project's own
   checks at nine lanes (runs 20 to 29). Registers whose input logic is slow
   and whose output has time to spare are moved onto their logic before setup
-  repair at placement (run 28). Open: revision B of the derivative, its
-  hand-off views and integration notes. Known weaknesses, none of them a
-  miss:
+  repair at placement (run 28). Revision B has passed every check but the
+  recorded figures in a trial (run 30), and the views of both revisions read
+  back. Open: both revisions signed off together from one clean checkout,
+  `signoff run --release` on both, and release 1.2. Known weaknesses, none
+  of them a miss:
   - the rtl check's 26 undecided compare points rest on random cycles;
   - the sample lanes 1 and 2 share a channel that holds less than half of
     their logic, so most of it stands in the spine (doc/floorplan.rst);
