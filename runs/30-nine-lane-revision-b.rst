@@ -117,6 +117,14 @@ between the two pin order files, whose y moves from 1,470.06 to 1,122.30 um.
 
 Not done here: ``--record``, a clean checkout of both revisions, and
 ``signoff run --release`` on revision B. A first ``--release`` on revision A
+(run 28's database, equal to run 29's)
 stopped in ``mutants`` when the command could not start one of its own bench
 scripts (``prlimit: failed to execute ...: Text file busy``), with the other
-30 checks passing, and was run again.
+30 checks passing. Run again on the same database, it gave SIGNOFF PASS
+with 31 checks, ``record`` comparing 16 of 16 figures with run 29's rows:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS kowari_dfe9-a: 31 passed; not applicable: rebuilt, levels,
+   faults

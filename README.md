@@ -103,6 +103,7 @@ of the derivative is not signed off yet.
 | RTL against the final netlist | proved | pass, but not a full proof: 26 of 23,418 compare points (u_combine.sum_i and sum_q bits) rest on 20,000 random cycles | run 29, 4419335 |
 | logic cells | 62,000 locked, the size check allows 1.5 times | 63,862; 6,750 registers; the size check passes | run 29, 4419335 (`size`) |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (lock included; record not applicable on the first recorded run) | run 29, 4419335 |
+| release bars | `signoff run --release` | SIGNOFF PASS, 31 checks, on run 28's database (equal to run 29's); a first try stopped when the command could not start its own bench script | run 30 record, b2cfe8f |
 
 Revision B of the derivative has been built once, as a trial in the build
 copy of run 28 with the flow of f94fcd5 (run 30), not from a clean checkout.
