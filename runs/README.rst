@@ -68,6 +68,7 @@ run what                           stage      WNS (ns) TNS (ns) hold (ns) overfl
 29  dfe9 A, clean checkout 4419335 sign-off   +0.276   0        +0.030    0        0      1,222,632
 30  dfe9 B, trial from run 28     global rt. -0.172   -0.566   +0.031    0        none   not recorded
 30  dfe9 B, routed and ECO         sign-off   +0.298   0        +0.034    0        0      1,224,664
+31  dfe9 A and B, clean 8971e43   det. route +0.276   0        +0.023    0        0      not recorded
 === ============================== ========== ======== ======== ========= ======== ====== ============
 
 DRC is the detailed router's own count; it is not counted before detailed
@@ -113,3 +114,5 @@ with the verdict SIGNOFF FAIL on the missing record row alone.
 Run 29's row is the whole sign-off's, SIGNOFF PASS.
 Run 30's sign-off row is the whole sign-off's, with the verdict SIGNOFF FAIL
 on the missing record row alone.
+Run 31's row is revision A's extracted figure before its ECO; the run
+stopped when the timer crashed in revision B's first ECO round.

@@ -156,8 +156,11 @@ Its sign-off passed 30 checks and failed only `record`, since no figures of
   repair at placement (run 28). Revision B has passed every check but the
   recorded figures in a trial (run 30), and the views of both revisions read
   back. Open: both revisions signed off together from one clean checkout,
-  `signoff run --release` on both, and release 1.2. Known weaknesses, none
-  of them a miss:
+  `signoff run --release` on both, and release 1.2. The first clean run of
+  both revisions (run 31) stopped when the timer crashed (ORD-2018) in
+  revision B's first ECO round; the same round passed in run 30 and on a
+  restart, so the crash is intermittent and has no fix yet. Known
+  weaknesses, none of them a miss:
   - the rtl check's 26 undecided compare points rest on random cycles;
   - the sample lanes 1 and 2 share a channel that holds less than half of
     their logic, so most of it stands in the spine (doc/floorplan.rst);
