@@ -32,7 +32,10 @@ again when the make was restarted in this clone (``Before the ECO``, setup
 with the timer's threads, in the step that seeds the input delays that count
 from a register's clock pin (``-reference_pin``). The release flow met a
 crash of the same search on fourteen threads (run 10), which is why each ECO
-round runs on four.
+round runs on four. OpenSTA's change "Fix lost set_input_delay -reference_pin
+timing after graph rebuild" concerns the same input delays, which lose their
+reference pin when the timing graph is built again, and may be the cause; it
+was not tried here.
 
 Not done: the sign-off of either revision from this clone, their views, and
 the revision comparison. The restarted round was still running when the work
