@@ -113,7 +113,7 @@ and broadcast report (SRAM pin slew at most 0.323 ns).
 
 The routed database:
 
-.. image:: images/routed_run28_dfe9_a.png
+.. image:: images/routed_dfe9_a.png
 
 Not checked here: the run came from a build copy whose global placement was
 run 25's, so the clean-checkout run (run 29) is the one recorded.

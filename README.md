@@ -71,11 +71,13 @@ release are patches in `kowari_dfe9/`, applied by make to a copy of the
 released sources in `build/kowari_dfe9`, so the released block rebuilds
 exactly as released (`release/check.sh` in `make ci`). Its sign-off
 configuration is `signoff/kowari_dfe9.toml`. `make dfe9-signoff` builds
-revision A from a clean checkout and signs it off. Run 29 did that on a clean
-checkout of 4419335 and gave SIGNOFF PASS for kowari_dfe9-a. Revision B
-of the derivative is not signed off yet.
+both revisions from a clean checkout and signs them off. Run 29, when the
+target built revision A alone, did that on a clean checkout of 4419335 and
+gave SIGNOFF PASS for kowari_dfe9-a. Revision B of the derivative is not
+signed off yet. The picture is `make dfe9-image` on run 28's database, whose
+netlist equals run 29's.
 
-<img src="runs/images/routed_run28_dfe9_a.png" width="320" alt="Routed kowari_dfe9 revision A, run 28">
+<img src="runs/images/routed_dfe9_a.png" width="320" alt="Routed kowari_dfe9 revision A, run 28">
 
 | target | specification | revision A | run, commit |
 |---|---|---|---|
