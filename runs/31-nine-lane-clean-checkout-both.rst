@@ -35,7 +35,13 @@ crash of the same search on fourteen threads (run 10), which is why each ECO
 round runs on four. OpenSTA's change "Fix lost set_input_delay -reference_pin
 timing after graph rebuild" concerns the same input delays, which lose their
 reference pin when the timing graph is built again, and may be the cause; it
-was not tried here.
+was not tried here. Note also that each ECO round loads the database with the
+flow's written SDC, whose input delays name a reference pin, and then reads
+the mode's SDC again, which sets the same delays anew after a timing update
+of its own (the mean clock arrival). If the first set of delays stays in the
+timer's seed list once it is replaced, the threaded search can read a freed
+pin, which would fit a crash that comes and goes. Reading the constraints
+once per round is the next thing to try.
 
 Not done: the sign-off of either revision from this clone, their views, and
 the revision comparison. The restarted round was still running when the work
