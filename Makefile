@@ -462,11 +462,14 @@ dfe9-check-%:
 	$(DFE9_MAKE) REV=$* check-views || status=1; \
 	exit $$status
 
-# The routed picture of the README, reduced to 800 x 900 pixels in 32 colours
-dfe9-image:
-	$(DFE9_MAKE) REV=a image-final
-	convert $(DFE9)/build/flow/a/routed.png -filter point -resize 800x900 -colors 32 \
-		PNG8:runs/images/routed_dfe9_a.png
+# The routed pictures of both revisions, reduced to 800 x 900 pixels in 32
+# colours
+dfe9-image: dfe9-image-a dfe9-image-b
+
+dfe9-image-%:
+	$(DFE9_MAKE) REV=$* image-final
+	convert $(DFE9)/build/flow/$*/routed.png -filter point -resize 800x900 -colors 32 \
+		PNG8:runs/images/routed_dfe9_$*.png
 
 # Four-state simulation, the reset cone and the formal proofs on the
 # nine-lane RTL

@@ -335,15 +335,20 @@ Power and IR drop
 -----------------
 
 The supply straps are the released block's in pitch, width and layer, over
-the larger outline. At the workload's activity revision A draws 199.2 mW
-(SRAMs 69.2, sequential 51.8, clock 44.7, combinational 33.5), and its static
-drop with the supply at the TopMetal1 pins is 0.185% on VDD and 0.082% on
-VSS (run 29). The top level keeps its own share below 3% less these figures.
+the larger outline. At the workload's activity the block draws the
+following power in mW, with the supply at the TopMetal1 pins (run 32). The
+top level keeps its own share below 3% less the block's static drop.
+
+========== ========= ====== ========== ===== ============= ========= =========
+revision   total     SRAMs  sequential clock combinational drop VDD  drop VSS
+========== ========= ====== ========== ===== ============= ========= =========
+A          199.2     69.2   51.8       44.7  33.5          0.185%    0.082%
+B          200.2     69.2   51.8       45.6  33.6          0.220%    0.111%
+========== ========= ====== ========== ===== ============= ========= =========
 
 Status
 ------
 
-Revision A is signed off (run 29). Revision B has passed every sign-off
-check but the recorded figures in a trial build (run 30): 200.2 mW, and a
-static drop of 0.220% on VDD and 0.111% on VSS. The views of both revisions
-read back, 19 items each (run 30). Neither revision is released yet.
+Both revisions are signed off from one clean checkout and pass the release
+bars (run 32), and release 1.2 delivers them. Their views read back, 19
+items each.

@@ -66,9 +66,13 @@ run what                           stage      WNS (ns) TNS (ns) hold (ns) overfl
 28  dfe9 A, tree and global route  global rt. -0.136   -0.412   -0.005    0        none   not recorded
 28  dfe9 A, routed and ECO         sign-off   +0.276   0        +0.030    0        0      1,222,632
 29  dfe9 A, clean checkout 4419335 sign-off   +0.276   0        +0.030    0        0      1,222,632
-30  dfe9 B, trial from run 28     global rt. -0.172   -0.566   +0.031    0        none   not recorded
+30  dfe9 B, trial from run 28      global rt. -0.172   -0.566   +0.031    0        none   not recorded
 30  dfe9 B, routed and ECO         sign-off   +0.298   0        +0.034    0        0      1,224,664
-31  dfe9 A and B, clean 8971e43   det. route +0.276   0        +0.023    0        0      not recorded
+31  dfe9 A and B, clean 8971e43    det. route +0.276   0        +0.023    0        0      not recorded
+32  clean checkout 882acb7, A      sign-off   +0.114   0        +0.031    0        0      945,524
+32  clean checkout 882acb7, B      sign-off   +0.182   0        +0.033    0        0      945,370
+32  dfe9 A, clean 882acb7          sign-off   +0.276   0        +0.030    0        0      1,222,632
+32  dfe9 B, clean 882acb7          sign-off   +0.298   0        +0.034    0        0      1,224,664
 === ============================== ========== ======== ======== ========= ======== ====== ============
 
 DRC is the detailed router's own count; it is not counted before detailed
@@ -116,3 +120,6 @@ Run 30's sign-off row is the whole sign-off's, with the verdict SIGNOFF FAIL
 on the missing record row alone.
 Run 31's row is revision A's extracted figure before its ECO; the run
 stopped when the timer crashed in revision B's first ECO round.
+Run 32's rows are the whole sign-off's, all four SIGNOFF PASS, from one clean
+checkout of 882acb7 that ran ``make signoff`` and ``make dfe9-signoff`` side
+by side; the release bars passed on all four databases.

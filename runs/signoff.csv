@@ -41,3 +41,17 @@ kowari_dfe9-a,setup_slack_ns,0.275672
 kowari_dfe9-a,synth_cells,131982
 kowari_dfe9-a,timed_endpoints,29522
 kowari_dfe9-a,wire_length_um,3.21347e+06
+kowari_dfe9-b,bench_cycles_per_symbol,8
+kowari_dfe9-b,cell_area_um2,1.22466e+06
+kowari_dfe9-b,core_area_um2,3.70815e+06
+kowari_dfe9-b,die_area_um2,3.7893e+06
+kowari_dfe9-b,excepted_endpoints,1896
+kowari_dfe9-b,exceptions,10
+kowari_dfe9-b,hold_slack_ns,0.033687
+kowari_dfe9-b,max_delays_ns,7
+kowari_dfe9-b,period_ns,7.2727
+kowari_dfe9-b,power_mw,200.247
+kowari_dfe9-b,setup_slack_ns,0.29842
+kowari_dfe9-b,synth_cells,131982
+kowari_dfe9-b,timed_endpoints,29522
+kowari_dfe9-b,wire_length_um,3.25188e+06

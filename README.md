@@ -16,12 +16,15 @@ floor.
 
 ## Targets and results
 
-Release 1.1 signs off both revisions. Every figure below comes from run 18,
-one `make signoff` on a clean checkout of commit 2ee94ec with the locked
-limits beside it (runs/18): both revisions give SIGNOFF PASS, with 30 checks
-passed each and signoff/pending empty, and the project's own checks pass.
-Run 19 repeated it on a second clean checkout of the same commit, for the
-release bars and the SRAM pin slews (runs/19).
+Release 1.2 signs off both revisions of this block and both revisions of
+the nine-lane derivative below. Every figure below comes from run 18, one
+`make signoff` on a clean checkout of commit 2ee94ec with the locked limits
+beside it (runs/18): both revisions give SIGNOFF PASS, with 30 checks passed
+each and signoff/pending empty, and the project's own checks pass. Run 19
+repeated it on a second clean checkout of the same commit, for the release
+bars and the SRAM pin slews (runs/19). Run 32, on a clean checkout of
+882acb7, gave the same figures in every digit, and the release bars passed
+again (runs/32).
 
 | target | specification | revision A | revision B | run, commit |
 |---|---|---|---|---|
@@ -56,6 +59,7 @@ release bars and the SRAM pin slews (runs/19).
 |---|---|---|---|---|
 | 1.0 (tag release-1.0) | a8ff20a (documents 9d6c213) | 15 | SIGNOFF PASS (30 checks with the lock) | SIGNOFF OPEN: setup -0.2429 ns, 2 SRAM pin slews; not signed off |
 | 1.1 (tag release-1.1) | 2ee94ec (records from 7fd8b5c on) | 18, 19 | SIGNOFF PASS (30 checks; release bars 31) | SIGNOFF PASS (30 checks; release bars 31) |
+| 1.2 (tag release-1.2) | 882acb7 (records after it) | 32 | SIGNOFF PASS (30 checks; release bars 31), and kowari_dfe9 the same | SIGNOFF PASS (30 checks; release bars 31), and kowari_dfe9 the same |
 
 The lane count chosen at the first synthesis is six (runs/01), so the core
 clock is 117.5 MHz and a symbol takes 12 cycles, as the requirements allow for
@@ -66,60 +70,50 @@ below.
 
 `kowari_dfe9` is the requirements' planned arrangement: the same RTL with
 nine lanes, ten 256x32 SRAMs and clk_core at 137.5 MHz, one symbol every 8
-cycles (17.19 Msym/s), in the revision A outline. Its differences from the
-release are patches in `kowari_dfe9/`, applied by make to a copy of the
-released sources in `build/kowari_dfe9`, so the released block rebuilds
-exactly as released (`release/check.sh` in `make ci`). Its sign-off
-configuration is `signoff/kowari_dfe9.toml`. `make dfe9-signoff` builds
-both revisions from a clean checkout and signs them off. Run 29, when the
-target built revision A alone, did that on a clean checkout of 4419335 and
-gave SIGNOFF PASS for kowari_dfe9-a. Revision B of the derivative is not
-signed off yet. The picture is `make dfe9-image` on run 28's database, whose
-netlist equals run 29's.
+cycles (17.19 Msym/s), in both outlines. Its differences from the release
+are patches in `kowari_dfe9/`, applied by make to a copy of the released
+sources in `build/kowari_dfe9`, so the released block rebuilds exactly as
+released (`release/check.sh` in `make ci`). Its sign-off configuration is
+`signoff/kowari_dfe9.toml`. `make dfe9-signoff` builds both revisions from a
+clean checkout and signs them off. Run 32 did that on a clean checkout of
+882acb7 and gave SIGNOFF PASS for kowari_dfe9-a and kowari_dfe9-b, and the
+release bars passed on both. Revision A's figures equal run 29's to the last
+digit, and revision B's equal those of its trial in run 30. The pictures
+are `make dfe9-image` on run 32's databases.
 
-<img src="runs/images/routed_dfe9_a.png" width="320" alt="Routed kowari_dfe9 revision A, run 28">
+<img src="runs/images/routed_dfe9_a.png" width="320" alt="Routed kowari_dfe9 revision A, run 32"> <img src="runs/images/routed_dfe9_b.png" width="320" alt="Routed kowari_dfe9 revision B, run 32">
 
-| target | specification | revision A | run, commit |
+Every figure in this table comes from run 32, commit 882acb7.
+
+| target | specification | revision A | revision B |
 |---|---|---|---|
-| function | bench against the model | 12 nine-lane runs pass on the RTL; gate simulation passes on the synthesized and final netlists (24 items) | run 29, 4419335 |
-| throughput | 8 cycles a symbol | 8.00 | run 29, 4419335 (bench run `workload`) |
-| coverage | 90% of lines and branches | 100% lines, 99.7% branches (309 of 310) | run 29, 4419335 |
-| mutants | 85% of all, 70% in control | 30 of 30; 20 of 20 in control | run 29, 4419335 |
-| core clock, setup at slow | 137.5 MHz (7.2727 ns), 3% uncertainty, 5% OCV | +0.2757 ns | run 29, 4419335 |
-| hold | no negative slack at any corner (50 ps) | +0.0300 ns at fast | run 29, 4419335 |
-| shift mode | 40 ns, 1.2 ns uncertainty | setup +2.473 ns, hold +0.0301 ns | run 29, 4419335 |
-| slew, load, fanout | Liberty's and the SDC's | pass; worst slew 0.323 ns at the ring's A_WEN against 0.595 | run 29, 4419335 |
-| SRAM input pin slew | the SRAM's Liberty (0.595 ns at slow) | at most 0.323 ns over the ten SRAMs; longest port net 111.3 um | run 29, 4419335 (`make report-broadcast`) |
-| error broadcast | one branch for each of the nine lanes | nine branches, slew at most 0.241 ns, slack at least +5.045 ns | run 29, 4419335 (`make report-broadcast`) |
-| clock slew, skew at port registers | slew 150 ps at typical; port registers within 3% of the period or 500 ps of the mean (0.5 ns on clk_core) | 85.7 ps; 0.123 ns on clk_core, 0.010 ns on clk_smp, at slow | run 29, 4419335 |
-| utilization | 50% of the free area | 49.9% (1,222,632 um2 of cells in 2,450,197 um2) | run 29, 4419335 (`make final-checks`) |
-| die area | at most 3,789,297 um2 | 3,789,296 um2 (1,961.76 x 1,931.58 um bounding box) | run 29, 4419335 (`goals`) |
-| scan | seven chains, one on the sample clock | 7 chains (6 of 1,112 to 1,113, 1 of 73) shift without error on the final netlist | run 29, 4419335 (`scripts/scan_shift.sh`) |
-| reset | no control output unknown after reset | four-state simulation passes on the RTL and the final netlist; no bank or clock gate pin has a flop with an asynchronously asserted reset in its cone | run 29, 4419335 (`make final-checks`, `make dfe9-checks`) |
-| formal proofs | at nine lanes | preamble_tag and symbol_sum prove and cover pass | run 29, 4419335 (`make dfe9-checks`) |
-| routing, antennas, parasitics | clean | pass | run 29, 4419335 |
-| DRC, LVS | clean, no waiver | pass (DRC with the extra rules, LVS) | run 29, 4419335 |
-| power | from the workload's activity | 199.2 mW: SRAMs 69.2, sequential 51.8, clock 44.7, combinational 33.5 | run 29, 4419335 |
-| static IR drop | 3% per rail | 0.185% (VDD), 0.082% (VSS) | run 29, 4419335 |
-| equivalence, structure, crossings | proved | pass, the 76 gate copies on the error branches included | run 29, 4419335 |
-| RTL against the final netlist | proved | pass, but not a full proof: 26 of 23,418 compare points (u_combine.sum_i and sum_q bits) rest on 20,000 random cycles | run 29, 4419335 |
-| logic cells | 62,000 locked, the size check allows 1.5 times | 63,862; 6,750 registers; the size check passes | run 29, 4419335 (`size`) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (lock included; record not applicable on the first recorded run) | run 29, 4419335 |
-| release bars | `signoff run --release` | SIGNOFF PASS, 31 checks, on run 28's database (equal to run 29's); a first try stopped when the command could not start its own bench script | run 30 record, b2cfe8f |
-
-Revision B of the derivative has been built once, as a trial in the build
-copy of run 28 with the flow of f94fcd5 (run 30), not from a clean checkout.
-Its sign-off passed 30 checks and failed only `record`, since no figures of
-`kowari_dfe9-b` were recorded yet, so it is not signed off.
-
-| target | specification | revision B, run 30 |
-|---|---|---|
-| setup at slow, hold at fast | as revision A | +0.2984 ns, +0.0337 ns |
-| utilization | 55% of the free area | 55.0% (1,224,664 um2 of cells in 2,227,519 um2) |
-| power, static IR drop | workload; 3% per rail | 200.2 mW; 0.220% (VDD), 0.111% (VSS) |
-| clock slew, port register skew | 150 ps; 0.5 ns | 72.8 ps; 0.199 ns on clk_core at slow |
-| same netlist, pins but the notch floor's kept | `frozen`; `make compare-revisions` | pass; pass on the final databases |
-| project's checks | scan shift, four-state, floorplan check, views | pass; views 19 items read back |
+| function | bench against the model | 12 nine-lane runs pass on the RTL; gate simulation passes on the synthesized and final netlists (24 items) | the same |
+| throughput | 8 cycles a symbol | 8.00 (bench run `workload`) | the same RTL |
+| coverage | 90% of lines and branches | 100% lines, 99.7% branches (309 of 310) | the same RTL |
+| mutants | 85% of all, 70% in control | 30 of 30; 20 of 20 in control | the same |
+| core clock, setup at slow | 137.5 MHz (7.2727 ns), 3% uncertainty, 5% OCV | +0.2757 ns | +0.2984 ns |
+| hold | no negative slack at any corner (50 ps) | +0.0300 ns at fast | +0.0337 ns at fast |
+| shift mode | 40 ns, 1.2 ns uncertainty | setup +2.473 ns, hold +0.0301 ns | setup +2.532 ns, hold +0.0337 ns |
+| slew, load, fanout | Liberty's and the SDC's | pass; worst slew 0.323 ns at the ring's A_WEN against 0.595 | pass; worst slew 0.298 ns at the ring's A_WEN |
+| SRAM input pin slew | the SRAM's Liberty (0.595 ns at slow) | at most 0.323 ns over the ten SRAMs (`make report-broadcast`) | at most 0.298 ns |
+| error broadcast | one branch for each of the nine lanes | nine branches, slew at most 0.241 ns, slack at least +5.045 ns | slew at most 0.262 ns, slack at least +5.130 ns |
+| clock slew, skew at port registers | slew 150 ps at typical; port registers within 3% of the period or 500 ps of the mean (0.5 ns on clk_core) | 85.7 ps; 0.123 ns on clk_core at slow | 72.8 ps; 0.199 ns |
+| utilization | 50% (A), 55% (B) of the free area | 49.9% (1,222,632 um2 of cells in 2,450,197 um2) | 55.0% (1,224,664 um2 of cells in 2,227,519 um2) |
+| die area | at most 3,789,297 um2 | 3,789,296 um2 (1,961.76 x 1,931.58 um bounding box) | the same bounding box |
+| scan | seven chains, one on the sample clock | 7 chains (6 of 1,112 to 1,113, 1 of 73) shift without error on the final netlist (`scripts/scan_shift.sh`) | the same chains, pass |
+| reset | no control output unknown after reset | four-state simulation passes on the RTL and the final netlist; no bank or clock gate pin has a flop with an asynchronously asserted reset in its cone (`make dfe9-checks`) | passes on the final netlist |
+| formal proofs | at nine lanes | preamble_tag and symbol_sum prove and cover pass (`make dfe9-checks`) | the same RTL |
+| routing, antennas, parasitics | clean | pass | pass |
+| DRC, LVS | clean, no waiver | pass (DRC with the extra rules, LVS) | pass (DRC with the extra rules, LVS) |
+| power | from the workload's activity | 199.2 mW: SRAMs 69.2, sequential 51.8, clock 44.7, combinational 33.5 | 200.2 mW: SRAMs 69.2, sequential 51.8, clock 45.6, combinational 33.6 |
+| static IR drop | 3% per rail | 0.185% (VDD), 0.082% (VSS) | 0.220% (VDD), 0.111% (VSS) |
+| equivalence, structure, crossings | proved | pass, the 76 gate copies on the error branches included | pass |
+| RTL against the final netlist | proved | pass, but not a full proof: 26 of 23,418 compare points (u_combine.sum_i and sum_q bits) rest on 20,000 random cycles | the same 26 points |
+| logic cells | 62,000 locked, the size check allows 1.5 times | 63,862; 6,750 registers; the size check passes | the same netlist |
+| revision B against A | same netlist, pins but the notch floor's kept | | [frozen] logic and ports pass; `make compare-revisions` passes |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | 19 items read back | 19 items read back |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
+| release bars | `signoff run --release` | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
 
 ## Status
 
@@ -131,8 +125,8 @@ Its sign-off passed 30 checks and failed only `record`, since no figures of
   a planned tree (runs/17); timing repair on the global routes and an ECO in
   three rounds, all timed with sign-off's parasitic corners; fill with decap
   cells (runs/16); the hand-off views of both revisions and their read-back
-  check; the integration notes (doc/integration.rst); release 1.1 with both
-  revisions signed off.
+  check; the integration notes (doc/integration.rst); releases 1.1 and 1.2
+  with both revisions signed off.
 - Revision B: signed off from revision A's scan netlist in its smaller
   outline (runs/18). The ECO gives no clock buffer to a lane clock gate, and
   a net whose extracted network leaves a pin out is routed again.
@@ -150,28 +144,36 @@ Its sign-off passed 30 checks and failed only `record`, since no figures of
   - control mutants 99 and 106 survive the bench, and only the project's
     own proofs show them equivalent; the command proved 106 in run 17 and
     in one of run 19's four sign-off runs, but not in the others.
-- Nine-lane derivative `kowari_dfe9`: revision A is signed off (run 29),
-  from its specification, bench, cases, coverage and mutants through the
-  ten-SRAM floorplan, placement, routing, the ECO and the project's own
-  checks at nine lanes (runs 20 to 29). Registers whose input logic is slow
-  and whose output has time to spare are moved onto their logic before setup
-  repair at placement (run 28). Revision B has passed every check but the
-  recorded figures in a trial (run 30), and the views of both revisions read
-  back. Open: both revisions signed off together from one clean checkout,
-  `signoff run --release` on both, and release 1.2. The first clean run of
-  both revisions (run 31) stopped when the timer crashed (ORD-2018) in
-  revision B's first ECO round; the same round passed in run 30 and on a
-  restart, so the crash is intermittent and has no fix yet. Known
+- Nine-lane derivative `kowari_dfe9`: both revisions are signed off from
+  one clean checkout (run 32), from its specification, bench, cases,
+  coverage and mutants through the ten-SRAM floorplan, placement, routing,
+  the ECO and the project's own checks at nine lanes (runs 20 to 32).
+  Registers whose input logic is slow and whose output has time to spare are
+  moved onto their logic before setup repair at placement (run 28). Revision
+  B is built from revision A's scan netlist in the outline less the
+  aligner's strip (runs 30 and 32). The derivative's ECO reads the flow
+  constraints once per round, since reading them over the written ones left
+  freed input delays in the timer, which crashed it in run 31. Known
   weaknesses, none of them a miss:
   - the rtl check's 26 undecided compare points rest on random cycles;
   - the sample lanes 1 and 2 share a channel that holds less than half of
     their logic, so most of it stands in the spine (doc/floorplan.rst);
+  - revision B's timing-driven global placement reports a worst slack of
+    0, so it may weight no net;
+  - the flow's last report and the project's reports on routed databases,
+    and the released block's ECO, still read the flow constraints over a
+    written SDC, the pattern that crashed run 31's ECO. The released ECO
+    crashed once in the same arrival search, on fourteen threads (run 10),
+    and none of them has crashed since;
   - the IR figure is static, with ideal supplies at the TopMetal1 pins.
 - Build the views with `make views REV=a` and `make views REV=b` after
   `make signoff` (or after the revision's `make gds`).
 - `make signoff` runs both revisions side by side on seven threads each; on
   15 cores run 18 took 2 hours 41 minutes. `make dfe9-signoff` took 1 hour
-  34 minutes on eight threads (run 29). `make ci` took 10 min 52 s on a
+  34 minutes for revision A alone on eight threads (run 29). In run 32 both
+  targets ran side by side on 15 cores and took 1 hour 55 minutes and 3
+  hours 15 minutes. Three sign-off runs at once took up to 44 GB of
+  the machine's 47 GB, and three beside a routing run ran out of memory. `make ci` took 10 min 52 s on a
   clean clone of f94fcd5. Flat timing across a hierarchy does not apply:
   the block is one flat level.
 
@@ -216,9 +218,9 @@ SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`. Nothing else is fetched.
 | `make dfe9-sources` | the derivative's patched copy of the sources in `build/kowari_dfe9` |
 | `make dfe9-function`, `make dfe9-ci` | the derivative's `signoff run --only lock,design,bench,coverage,mutants`, and its CI part |
 | `make dfe9-synth`, `make dfe9-place`, `make dfe9-grt` | the derivative's flow stages, in its copy (`make -C build/kowari_dfe9 ...` runs any target of the copied Makefile there) |
-| `make dfe9-signoff` | the derivative's revision A from a clean checkout to GDS on eight threads, `signoff run signoff/kowari_dfe9.toml --record`, its final checks and `make dfe9-checks` |
+| `make dfe9-signoff` | both derivative revisions from a clean checkout to GDS, A on eight threads and B on six, then for each `signoff run signoff/kowari_dfe9.toml --record`, its final checks and its views, the comparison of the revisions and `make dfe9-checks` |
 | `make dfe9-checks` | four-state simulation, the reset cone and the formal proofs on the nine-lane RTL |
-| `make dfe9-image` | the derivative's routed picture for this README |
+| `make dfe9-image` | the derivative's routed pictures of both revisions for this README |
 
 `make signoff` exits with an error when a flow step, one of the project's own
 checks, the views or the comparison of the revisions fails, or when a
