@@ -141,8 +141,10 @@ rows recorded in ``runs/signoff.csv``:
    SIGNOFF PASS kowari_dfe9-a: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS kowari_dfe9-b: 31 passed; not applicable: rebuilt, levels, faults
 
-In both release runs of the released block, control mutant 99 survived the
-bench and the control score still passed, as listed in the README.
+In all four sign-off runs of the released block, the two of ``make
+signoff`` and the two release runs, control mutant 99 survived the bench and
+the command proved mutant 106 equivalent, so the control score was 19 of 20
+(95%, at least 70).
 
 The first two release runs, of the released revision A and the derivative's
 revision A, were killed by the kernel for lack of memory (``Out of memory:
@@ -158,3 +160,6 @@ a release of over 10,000 cells; the sign-off runs of both targets ran them,
 and they passed. Not checked: whether the final report's second reading of
 the constraints can still crash the timer. It did not in any of the four
 revisions here.
+
+``make ci`` (``.ci/run``) passed on a clean clone of 496c91a, the commit
+that first recorded this run, with an empty HOME, in 10 min 31 s.

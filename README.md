@@ -23,15 +23,15 @@ beside it (runs/18): both revisions give SIGNOFF PASS, with 30 checks passed
 each and signoff/pending empty, and the project's own checks pass. Run 19
 repeated it on a second clean checkout of the same commit, for the release
 bars and the SRAM pin slews (runs/19). Run 32, on a clean checkout of
-882acb7, gave the same figures in every digit, and the release bars passed
-again (runs/32).
+882acb7, gave the same recorded figures and ECO rounds in every digit, and
+the release bars passed again (runs/32).
 
 | target | specification | revision A | revision B | run, commit |
 |---|---|---|---|---|
 | function | bench against the model | 12 runs pass on the RTL; gate simulation passes on the synthesized and final netlists (24 items) | the same | run 18, 2ee94ec |
 | throughput | 12 cycles a symbol at six lanes | 12.00 | 12.00 | run 18, 2ee94ec (bench run `workload`) |
 | coverage | 90% of lines and branches | 100% lines, 99.7% branches | the same RTL | run 18, 2ee94ec |
-| mutants | 85% of all, 70% in control | 30 of 30; 18 of 20 in control (99 and 106 survive, both proved equivalent in `tests/formal`), 1 other proved equivalent; 19 of 20 in one of run 19's runs | the same RTL | run 18, 2ee94ec |
+| mutants | 85% of all, 70% in control | 30 of 30; 18 of 20 in control (99 and 106 survive, both proved equivalent in `tests/formal`), 1 other proved equivalent; 19 of 20 in one of run 19's runs and in all four of run 32's | the same RTL | run 18, 2ee94ec |
 | core clock, setup at slow | 117.5 MHz (8.5106 ns), 3% uncertainty, 5% OCV | +0.1138 ns | +0.1816 ns | run 18, 2ee94ec |
 | hold | no negative slack at any corner (50 ps) | +0.0314 ns at fast | +0.0332 ns at fast | run 18, 2ee94ec |
 | slew, load, fanout | Liberty's and the SDC's | pass (worst slew 2.268 ns against 2.507) | pass (worst slew 2.312 ns) | run 18, 2ee94ec |
@@ -142,8 +142,9 @@ Every figure in this table comes from run 32, commit 882acb7.
   - why the extractor left one routed pin of net15525 apart in run 17 was
     not found; the ECO now routes such a net again;
   - control mutants 99 and 106 survive the bench, and only the project's
-    own proofs show them equivalent; the command proved 106 in run 17 and
-    in one of run 19's four sign-off runs, but not in the others.
+    own proofs show them equivalent; the command proved 106 in run 17, in
+    one of run 19's four sign-off runs and in all four of run 32's, but
+    not in the others.
 - Nine-lane derivative `kowari_dfe9`: both revisions are signed off from
   one clean checkout (run 32), from its specification, bench, cases,
   coverage and mutants through the ten-SRAM floorplan, placement, routing,
@@ -172,10 +173,11 @@ Every figure in this table comes from run 32, commit 882acb7.
   15 cores run 18 took 2 hours 41 minutes. `make dfe9-signoff` took 1 hour
   34 minutes for revision A alone on eight threads (run 29). In run 32 both
   targets ran side by side on 15 cores and took 1 hour 55 minutes and 3
-  hours 15 minutes. Three sign-off runs at once took up to 44 GB of
-  the machine's 47 GB, and three beside a routing run ran out of memory. `make ci` took 10 min 52 s on a
-  clean clone of f94fcd5. Flat timing across a hierarchy does not apply:
-  the block is one flat level.
+  hours 15 minutes. Three sign-off runs at once took up to 44 GB of the
+  machine's 47 GB, and three beside a routing run ran out of memory.
+  `make ci` took 10 min 31 s on a clean clone of 496c91a with an empty
+  HOME. Flat timing across a hierarchy does not apply: the block is one
+  flat level.
 
 ## Layout of the repository
 
