@@ -78,9 +78,11 @@ figure = "bench_cycles_per_symbol"
 max = 8.0
 
 # OUTLINE
-# Revision A's bounding box, 1,961.76 x 1,931.58 um (3,789,296.4 um2), set so
-# that the final cells fill 50% of the free area.
+# Revision A's bounding box, sized so that the final cells fill 50% of the free
+# area with the spare cells counted: release 1.2's 1,961.76 x 1,931.58 um
+# (3,789,296.4 um2) plus twice the spare budget of about 24,000 um2 of cells,
+# plus 1% of the cell area for the spread between runs.
 
 [[goal]]
 figure = "die_area_um2"
-max = 3789297
+max = 3863000
