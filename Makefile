@@ -456,7 +456,7 @@ dfe9-gds-%:
 
 dfe9-check-%:
 	status=0; \
-	signoff run $(DFE9_CONFIG) -D rev=$* --record --out build/signoff/kowari_dfe9-$* || status=1; \
+	signoff run $(DFE9_CONFIG) -D rev=$* --record --out build/signoff/kowari_dfe9-base-$* || status=1; \
 	$(DFE9_MAKE) REV=$* final-checks || status=1; \
 	$(DFE9_MAKE) REV=$* views || status=1; \
 	$(DFE9_MAKE) REV=$* check-views || status=1; \

@@ -486,32 +486,37 @@ both revisions are built from it.
 Outline
 -------
 
-The outline is sized so that the final cells come to 50% of the free area.
-The derivative's own placement (run 23) is the base, grown by the cells that
-strengthening every weak buffer adds (run 24) and by the release's step from
-placement to the end (871,181 to 945,524 um2), at 505 rows of height:
+The outline is sized so that the final cells, spare cells included, come to
+50% of the free area. The derivative's own placement (run 23) is the base,
+grown by the cells that strengthening every weak buffer adds (run 24) and by
+the release's step from placement to the end (871,181 to 945,524 um2), at 505
+rows of height. The spare cells (below) are added at their placed area, which
+the repairs do not change:
 
 .. code-block:: text
 
    placed     = 1,097,035 + 4,239 x 7.26 + 171 x 5.44      = 1,128,731 um2
    final area = 1,128,731 um2 x 945,524 / 871,181          = 1,225,052 um2
-   free area  = 1,225,052 um2 / 0.5                         = 2,450,104 um2
+   spares     = 90 clusters                                 =    25,801 um2
+   free area  = (1,225,052 + 25,801) um2 / 0.5              = 2,501,706 um2
    SRAMs      = 10 x 702.83 x 136.97                        =   962,666 um2
    notch      = 640.32 x 461.16                             =   295,290 um2
-   width      = (free area + SRAMs + notch) / 1,908.90     = 1,942.51 um
+   width      = (free area + SRAMs + notch) / 1,908.90     = 1,969.50 um
 
-The width rounds up to 4,047 sites (1,942.56 um), 2,450,197 um2 of free
-area. Revision B's strip is 9% of that along the whole notch floor, 344.4 um
-of depth, rounded up to 92 rows.
+The width rounds up to 4,104 sites (1,969.92 um), 2,502,424 um2 of free
+area, 52,227 um2 more than release 1.2's outline of 4,047 sites. The final
+tile plan holds 92 clusters (26,374 um2), which puts the estimate at 50.0%.
+Revision B's strip is 9% of the free area along the whole notch floor, 351.7
+um of depth, rounded up to 94 rows (release 1.2: 92).
 
 ===================== ======================= =======================
 item                  revision A              revision B
 ===================== ======================= =======================
-die (bounding box)    1,961.76 x 1,931.58     1,961.76 x 1,931.58
-die bounding box area 3,789,296 um2           3,789,296 um2
-core (bounding box)   1,942.56 x 1,908.90     1,942.56 x 1,908.90
-notch (core)          640.32 x 461.16         640.32 x 808.92
-free area             2,450,197 um2           2,227,520 um2
+die (bounding box)    1,989.12 x 1,931.58     1,989.12 x 1,931.58
+die bounding box area 3,842,144 um2           3,842,144 um2
+core (bounding box)   1,969.92 x 1,908.90     1,969.92 x 1,908.90
+notch (core)          640.32 x 461.16         640.32 x 816.48
+free area             2,502,424 um2           2,274,906 um2
 utilization target    50%                     55%
 ===================== ======================= =======================
 
@@ -529,10 +534,10 @@ west      ring                             MX     9.60      654.30
 west      sample lane 0                    R0     9.60      1,140.29
 west      sample lane 1                    MX     9.60      1,297.26
 west      sample lane 2                    R0     9.60      1,783.25
-east      symbol lane 3                    MX     1,249.33  11.34
-east      symbol lane 2                    MX     1,249.33  288.83
-east      symbol lane 1                    MX     1,249.33  566.32
-east      symbol lane 0                    MX     1,249.33  843.81
+east      symbol lane 3                    MX     1,276.69  11.34
+east      symbol lane 2                    MX     1,276.69  286.94
+east      symbol lane 1                    MX     1,276.69  562.54
+east      symbol lane 0                    MX     1,276.69  838.14
 ========= ================================ ====== ========= =========
 
 The west column holds three face-to-face pairs that share its height: the
@@ -549,7 +554,7 @@ with a placement keep-out. Left open, it drew a third of symbol lane 1's
 flops and its clock gate across symbol lane 0's bank, and the lane's nets and
 gated clock then ran round the bank (run 22, -0.294 ns on the global routes).
 
-The spine between the columns is 536.90 um wide and holds the combiner, the
+The spine between the columns is 564.26 um wide and holds the combiner, the
 sequencer, the register port and the ring's read side, and the logic that the
 channels cannot hold.
 
@@ -626,3 +631,64 @@ VSS, against 3% per rail. This is an estimate. With the activity of the
 inputs propagated through the logic instead, a few spine buffers read far
 more power than their size allows, and the worst cells read up to 23% (run
 22), which we take to be a fault of that estimate, not of the grid.
+
+Spare cells
+-----------
+
+The derivative's base carries spare cells, so that a late functional change
+can be made in the metal layers alone. They stand in clusters of 19 cells,
+two rows of 38.4 um each:
+
+============================ ======================== ===== =========
+cell                         master                   count um2
+============================ ======================== ===== =========
+reset scan flop              sg13g2_sdfrbpq_1         2     127.01
+NAND2                        sg13g2_nand2_1           2     14.52
+NOR2                         sg13g2_nor2_1            2     14.52
+inverter                     sg13g2_inv_1             2     10.89
+AND2, OR2                    sg13g2_and2_1, or2_1     2     18.14
+AND-OR-invert                sg13g2_a21oi_1           1     9.07
+two-input multiplexer        sg13g2_mux2_1            1     18.14
+XOR2                         sg13g2_xor2_1            1     14.52
+buffer                       sg13g2_buf_4             1     14.52
+delay cell, for hold fixes   sg13g2_dlygate4sd3_1     1     16.33
+tie low, tie high            sg13g2_tielo, tiehi      4     29.03
+cluster                                               19    286.67
+============================ ======================== ===== =========
+
+Four tie cells are needed because the kit's fanout limit of 8 also holds on a
+tie net, and the cluster has 26 inputs to tie. Each flop is placed with a
+site to spare beside it, since repair may size a spare flop up (a chain's last
+flop drives its scan output) and cannot move it.
+
+The core is cut into tiles by column: the west and east columns into four
+tiles across and nine up (about 176 x 212 um), and the spine into three
+across and nineteen up (about 188 x 100 um), since the register port, the
+sequencer and the combiner stand there and most control changes land there.
+Tiles are taken largest free area first, and a tile with at least 6,000 um2
+of free area gets a cluster unless an earlier cluster already lies within the
+planned distance of every free point in it: 160 um outside the spine and 120
+um in it. A cluster stands at the free pair of rows nearest the centroid of
+its tile's free area, clear of the SRAMs, their keep-outs, the eight rows in
+front of each SRAM's pins (the bank port registers' rows) and revision B's
+strip, which revision A keeps empty. The result is 92 clusters, 1,748 cells
+and 26,374 um2, 2.1% of the final cell area (``flow/spares.tcl``, run 33).
+
+The clusters are placed before the bank port and combiner registers, which
+are then fixed around them. Gates and tie cells are dont_touch, with every
+input tied and the outputs open. The flops enter the netlist before scan
+stitching and are clk_core scan flops like the others, with CLK on the core
+clock, SE on scan_en, RESET_B on the core reset (``core_rst_n``) and D tied
+low, so that the tree takes them as sinks, the chains take them by place and
+the base's hold repair covers their shift paths. A metal-only change then
+rewires a flop's D and Q only. Every spare cell is locked in place, and the
+names (``spare_N_CELL``) are the same in both revisions: revision B reads
+revision A's scan netlist, keeps the spare gates from the floorplan's sweep of
+dead logic, and places each cluster at the same tile.
+
+``make check-spares`` measures, for each tile, the farthest free point from
+its nearest cluster against the planned distance, and runs in CI on the legal
+placement and in the final checks. With cluster 40 removed
+(``CHECK_REMOVE_CLUSTER=40``) it fails on tile spine_3_0 (120.8 um against
+120). The floorplan check gives the spare area on its own line, with the
+utilization without them.

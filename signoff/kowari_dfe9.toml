@@ -1,5 +1,5 @@
 include = "signoff/kowari_dfe9.limits.toml"
-name = "kowari_dfe9-$rev"
+name = "kowari_dfe9-base-$rev"
 design = "kowari_dfe9/design.json"
 patience = 4
 
