@@ -266,14 +266,18 @@ clk_core                 117.5 MHz (8.5106 ns)     137.5 MHz (7.2727 ns)
 cycles a symbol          12                        8
 SRAMs                    ring 256x32, six banks    ring and nine banks, all
                          512x32                    256x32
-die bounding box         1,794.72 x 1,810.62       1,961.76 x 1,931.58
+die bounding box         1,794.72 x 1,810.62       1,989.12 x 1,931.58
 lane clock gates         6                         9
 scan chains              6 of 879 or 880, 1 of 73  6 of 1,112 or 1,113, 1 of 73
 power at the workload    about 140 mW              199.2 mW (revision A)
 ======================== ========================= ============================
 
 The ports, their names and order, the clocks' pins, the modes, the register
-map and the reset behaviour are the released block's.
+map and the reset behaviour are the released block's, except that the
+derivative's metal-only change adds STATUS bit 6, CLIPPED (Interface,
+Registers). It is sticky, cleared by writing 1 and by either reset, and
+reads 0 in the base and in the released block. Software that writes 0xFFFF
+to STATUS to clear every sticky bit also clears it.
 
 Outline
 -------
@@ -281,16 +285,24 @@ Outline
 ======================== ===================== =====================
 item                     revision A            revision B
 ======================== ===================== =====================
-die bounding box         1,961.76 x 1,931.58   1,961.76 x 1,931.58
-notch wall (die x)       1,321.44              1,321.44
-notch floor (die y)      1,470.42              1,122.66
-notch                    640.32 x 461.16       640.32 x 808.92
-core bounding box        1,942.56 x 1,908.90   1,942.56 x 1,908.90
+die bounding box         1,989.12 x 1,931.58   1,989.12 x 1,931.58
+notch wall (die x)       1,348.80              1,348.80
+notch floor (die y)      1,470.42              1,115.10
+notch                    640.32 x 461.16       640.32 x 816.48
+core bounding box        1,969.92 x 1,908.90   1,969.92 x 1,908.90
 ======================== ===================== =====================
 
-Revision B lowers the notch floor by the aligner's strip of 92 rows and keeps
+Revision B lowers the notch floor by the aligner's strip of 94 rows and keeps
 the bounding box, every SRAM and every other pin where they are. The LEF
 obstructs the notch on every routing layer, as for the released block.
+
+Since release 1.2 the base holds 92 clusters of spare cells (Floorplan and
+clocking, Spare cells), and the outline is 27.36 um wider to hold them, with
+revision B's strip two rows deeper. The west column and the west pins keep
+their places. The east column moves 27.36 um east, to x 1,276.69, and its
+banks stand at y 11.34, 286.94, 562.54 and 838.14 (symbol lanes 3 to 0).
+The south pins move 13.44 um east with the spine's centre, and the
+notch-floor pins 27.36 um east with the notch wall.
 
 Pins
 ----
@@ -304,9 +316,9 @@ group            first and last pin centre (die um)
 west, samples    smp_valid at y 842.52 to rst_smp_n at y 899.64
 west, scan       scan_en at y 952.98 to scan_out[6] at y 978.18
 west, registers  reg_req at y 1,575.00 to reg_rdata[15] at y 1,642.20
-south            out_sym[0] at x 957.12 to clk_core at x 1,005.12
-notch floor      ref_valid at x 1,341.60 to hdr_ready at x 1,362.72,
-                 at y 1,470.06 in revision A and y 1,122.30 in revision B
+south            out_sym[0] at x 970.56 to clk_core at x 1,018.56
+notch floor      ref_valid at x 1,368.96 to hdr_ready at x 1,390.08,
+                 at y 1,470.06 in revision A and y 1,114.74 in revision B
 ================ ====================================================
 
 Port budgets

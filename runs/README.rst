@@ -73,6 +73,10 @@ run what                           stage      WNS (ns) TNS (ns) hold (ns) overfl
 32  clean checkout 882acb7, B      sign-off   +0.182   0        +0.033    0        0      945,370
 32  dfe9 A, clean 882acb7          sign-off   +0.276   0        +0.030    0        0      1,222,632
 32  dfe9 B, clean 882acb7          sign-off   +0.298   0        +0.034    0        0      1,224,664
+33  dfe9 base with spares, A       global rt. -0.38    -12.79   not read  0        none   not recorded
+33  dfe9 base with spares, B       global rt. -0.30    -7.17    not read  0        none   not recorded
+33  dfe9 base with spares, A       sign-off   +0.341   0        +0.032    0        0      1,261,917
+33  dfe9 base with spares, B       sign-off   +0.287   0        +0.028    0        0      1,261,629
 === ============================== ========== ======== ======== ========= ======== ====== ============
 
 DRC is the detailed router's own count; it is not counted before detailed
@@ -123,3 +127,5 @@ stopped when the timer crashed in revision B's first ECO round.
 Run 32's rows are the whole sign-off's, all four SIGNOFF PASS, from one clean
 checkout of 882acb7 that ran ``make signoff`` and ``make dfe9-signoff`` side
 by side; the release bars passed on all four databases.
+Run 33's rows are the spare-cell base's global routes and whole sign-off,
+both SIGNOFF PASS, from one build copy of d05bed5.

@@ -55,3 +55,31 @@ kowari_dfe9-b,setup_slack_ns,0.29842
 kowari_dfe9-b,synth_cells,131982
 kowari_dfe9-b,timed_endpoints,29522
 kowari_dfe9-b,wire_length_um,3.25188e+06
+kowari_dfe9-base-a,bench_cycles_per_symbol,8
+kowari_dfe9-base-a,cell_area_um2,1.26192e+06
+kowari_dfe9-base-a,core_area_um2,3.76038e+06
+kowari_dfe9-base-a,die_area_um2,3.84214e+06
+kowari_dfe9-base-a,excepted_endpoints,2274
+kowari_dfe9-base-a,exceptions,10
+kowari_dfe9-base-a,hold_slack_ns,0.032401
+kowari_dfe9-base-a,max_delays_ns,7
+kowari_dfe9-base-a,period_ns,7.2727
+kowari_dfe9-base-a,power_mw,204.477
+kowari_dfe9-base-a,setup_slack_ns,0.340629
+kowari_dfe9-base-a,synth_cells,131982
+kowari_dfe9-base-a,timed_endpoints,30263
+kowari_dfe9-base-a,wire_length_um,3.32347e+06
+kowari_dfe9-base-b,bench_cycles_per_symbol,8
+kowari_dfe9-base-b,cell_area_um2,1.26163e+06
+kowari_dfe9-base-b,core_area_um2,3.76038e+06
+kowari_dfe9-base-b,die_area_um2,3.84214e+06
+kowari_dfe9-base-b,excepted_endpoints,2272
+kowari_dfe9-base-b,exceptions,10
+kowari_dfe9-base-b,hold_slack_ns,0.027857
+kowari_dfe9-base-b,max_delays_ns,7
+kowari_dfe9-base-b,period_ns,7.2727
+kowari_dfe9-base-b,power_mw,204.469
+kowari_dfe9-base-b,setup_slack_ns,0.287164
+kowari_dfe9-base-b,synth_cells,131982
+kowari_dfe9-base-b,timed_endpoints,30262
+kowari_dfe9-base-b,wire_length_um,3.32768e+06

@@ -55,11 +55,14 @@ the release bars passed again (runs/32).
 
 ## Releases
 
+Releases are named by their commit. The tags release-1.0 to release-1.2 were
+made in earlier working copies and are not carried with this repository.
+
 | release | flow commit | run | revision A | revision B |
 |---|---|---|---|---|
-| 1.0 (tag release-1.0) | a8ff20a (documents 9d6c213) | 15 | SIGNOFF PASS (30 checks with the lock) | SIGNOFF OPEN: setup -0.2429 ns, 2 SRAM pin slews; not signed off |
-| 1.1 (tag release-1.1) | 2ee94ec (records from 7fd8b5c on) | 18, 19 | SIGNOFF PASS (30 checks; release bars 31) | SIGNOFF PASS (30 checks; release bars 31) |
-| 1.2 (tag release-1.2) | 882acb7 (records after it) | 32 | SIGNOFF PASS (30 checks; release bars 31), and kowari_dfe9 the same | SIGNOFF PASS (30 checks; release bars 31), and kowari_dfe9 the same |
+| 1.0 | a8ff20a (documents 9d6c213) | 15 | SIGNOFF PASS (30 checks with the lock) | SIGNOFF OPEN: setup -0.2429 ns, 2 SRAM pin slews; not signed off |
+| 1.1 | 2ee94ec (records from 7fd8b5c on) | 18, 19 | SIGNOFF PASS (30 checks; release bars 31) | SIGNOFF PASS (30 checks; release bars 31) |
+| 1.2 | 882acb7 (records after it) | 32 | SIGNOFF PASS (30 checks; release bars 31), and kowari_dfe9 the same | SIGNOFF PASS (30 checks; release bars 31), and kowari_dfe9 the same |
 
 The lane count chosen at the first synthesis is six (runs/01), so the core
 clock is 117.5 MHz and a symbol takes 12 cycles, as the requirements allow for
@@ -82,6 +85,8 @@ digit, and revision B's equal those of its trial in run 30. The pictures
 are `make dfe9-image` on run 32's databases.
 
 <img src="runs/images/routed_dfe9_a.png" width="320" alt="Routed kowari_dfe9 revision A, run 32"> <img src="runs/images/routed_dfe9_b.png" width="320" alt="Routed kowari_dfe9 revision B, run 32">
+
+### Release 1.2 (run 32)
 
 Every figure in this table comes from run 32, commit 882acb7.
 
@@ -114,6 +119,47 @@ Every figure in this table comes from run 32, commit 882acb7.
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | 19 items read back | 19 items read back |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
 | release bars | `signoff run --release` | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
+
+### Base with spare cells (run 33)
+
+Since release 1.2 the derivative's base holds 92 clusters of spare cells,
+1,748 cells and 26,374 um2, so that a late change can be made in metal alone
+(doc/floorplan.rst, Spare cells). The outline is 27.36 um wider, so that the
+cells with the spares fill 50% of the free area, and revision B's strip is
+94 rows deep. Run 33 built both revisions from synthesis in one build copy of
+d05bed5 and signed them off as `kowari_dfe9-base-a` and `kowari_dfe9-base-b`,
+with the project's checks, the views and the revision comparison. Every
+figure here comes from run 33; the last column gives what the spares and the
+new outline cost against release 1.2 (run 32), revision A, then B.
+
+<img src="runs/images/routed_dfe9_base_a.png" width="320" alt="Routed kowari_dfe9 base, revision A, run 33"> <img src="runs/images/routed_dfe9_base_b.png" width="320" alt="Routed kowari_dfe9 base, revision B, run 33">
+
+| figure | revision A | revision B | against run 32 |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | the same |
+| setup at slow (func) | +0.3406 ns | +0.2872 ns | +0.065 / -0.011 ns |
+| hold at fast | +0.0324 ns | +0.0279 ns | +0.002 / -0.006 ns |
+| shift mode, setup and hold | +2.471 / +0.0324 ns | +2.638 / +0.0279 ns | about the same |
+| worst slew, SRAM input pins | 0.288 ns, ring A_MEN | 0.305 ns, symbol lane 5 B_MEN | -0.035 / +0.007 ns |
+| error broadcast, worst slack | +5.041 ns | +5.066 ns | -0.004 / -0.064 ns |
+| clock slew at typical | 78.8 ps | 86.1 ps | -6.9 / +13.3 ps |
+| clk_core port register skew at slow (limit 0.5 ns) | 0.378 ns | 0.115 ns | +0.255 / -0.084 ns |
+| cells, spares included | 1,261,917 um2 | 1,261,629 um2 | +39,285 / +36,965 um2 |
+| spare cells | 26,376 um2, 2.1% of the cells | 26,374 um2 | new |
+| utilization of the free area | 50.4% of 2,502,424 um2 (49.4% without spares) | 55.5% of 2,274,906 um2 (54.3%) | +0.5 / +0.5 points |
+| die bounding box (goal at most 3,863,000 um2) | 3,842,144 um2, 1,989.12 x 1,931.58 um | the same | +52,848 um2 |
+| power at the workload | 204.5 mW, clock 48.4 mW | 204.5 mW, clock 48.4 mW | +5.3 / +4.3 mW; clock +3.7 / +2.8 mW |
+| static IR drop, VDD and VSS | 0.112% and 0.144% | 0.135% and 0.484% | below 0.5% on both |
+| scan chains | 6 of 1,143 or 1,144 flops and 1 of 73, shift without error | the same chains, pass | 184 spare flops more |
+| spare tiles | 92 clusters, every tile within its planned distance (worst 158.0 um) | the same | new (`make check-spares`) |
+| RTL against the final netlist | pass; 26 of 23,418 points rest on random cycles | the same | the same |
+| four-state, floorplan, views, revisions | pass; 19 view items read back; REVISIONS PASS | pass; 19 items | the same |
+
+The spare flops stand on the clk_core tree as sinks, which costs about 3 mW of
+clock power, and the larger outline and the spares' tie and chain nets take
+3.4% (A) and 2.3% (B) more wire. Revision A's port register skew rose
+because the register port's reg_rdata[4] is clocked 0.38 ns after the mean,
+within the 0.5 ns limit.
 
 ## Status
 
