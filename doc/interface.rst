@@ -133,10 +133,16 @@ bit   name         kind      meaning
 3     SMP_RESET    sticky    halted by a sample-domain reset
 4     INIT_BUSY    live      a set is marked or being written
 5     BUSY         live      a burst is in flight (prologue to drain end)
+6     CLIPPED      sticky    an output symbol was saturated in I or Q
 ===== ============ ========= =================================================
 
 Writing 1 to a sticky bit clears it. The reset value shows HALTED and
 CORE_RESET.
+
+CLIPPED exists only in ``kowari_dfe9`` with the CLIPPED change. The released
+six-lane block, and the derivative without the change, read 0 in bit 6. Unlike
+the other sticky bits, CLIPPED is also cleared by a sample-domain reset. The
+specification gives its exact rule under Clipped outputs.
 
 Outcomes where requests meet
 ============================
@@ -169,7 +175,8 @@ core reset alone                   all registers to reset values, block halted
                                    with CORE_RESET, ring emptied, banks keep
                                    their contents
 sample-domain reset alone          ring emptied, block halted with SMP_RESET,
-                                   registers kept
+                                   registers kept, except that CLIPPED is
+                                   cleared
 ================================== ==========================================
 
 hdr_ready, ref_ready and reg_ack drop as soon as rst_core_n falls, and
@@ -211,6 +218,7 @@ ID                                 0xDF09
 sample pairs                       at most one per symbol on average, 17.19
                                    million a second
 reset pulse                        at least two clk_core periods (15 ns)
+STATUS bit 6                       CLIPPED with the CLIPPED change, else 0
 ================================== ==========================================
 
 The port budgets are the requirements' at 137.5 MHz: 2.6 ns in and out for

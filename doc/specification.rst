@@ -110,6 +110,28 @@ scaled error     19 + 19              e times an 8-bit unsigned step size
 ``>>>`` is an arithmetic shift right (floor). Saturation clips to the format's
 range.
 
+Clipped outputs
+---------------
+
+``kowari_dfe9`` with the CLIPPED change records saturated outputs in bit 6 of
+``STATUS`` (CLIPPED). The released block, and the derivative without the
+change, read 0 there.
+
+- CLIPPED is set on the edge that raises out_valid for a symbol whose
+  x >>> 2 or q >>> 2 lies outside [-512, 511] before the saturation, that is,
+  whose x or q lies outside [-2048, 2047].
+- It stays set until a write of 1 to bit 6 of ``STATUS``, which clears it on
+  the edge that raises reg_ack. When a clipped symbol is loaded on that same
+  edge, the bit stays set. A write of 0 to bit 6 leaves it.
+- A core reset clears it, with every other register.
+- A sample-domain reset clears it on the edge that sets SMP_RESET, one edge
+  after the block halts (the sixth clk_core edge after rst_smp_n falls). A
+  slicer step already under way when rst_smp_n falls can still set it before
+  that edge, although out_valid stays low for that step.
+
+CLIPPED halts nothing. Apart from the ``STATUS`` read data, no output and no
+other register depends on it.
+
 Rotation
 --------
 
@@ -477,6 +499,8 @@ lane clock gates held after    22 cycles                    14 cycles
 the last drain slot starts
 initialization of one set      12 cycles                    8 cycles
 ID register                    0xDF06                       0xDF09
+STATUS bit 6                   0                            CLIPPED with the CLIPPED
+                                                            change, else 0
 throughput                     9.79 Msym/s                  17.19 Msym/s
 ============================== ============================ ==============================
 
@@ -573,3 +597,10 @@ patch                 change
 The derivative's cases are in ``tests/cases/kowari_dfe9``, written by the same
 generator with the lane count set to nine, and its design file is
 ``kowari_dfe9/design.json``.
+
+The CLIPPED change (Clipped outputs) is to be made in metal only, with spare
+cells, so it is kept apart in ``kowari_dfe9/eco/rtl.patch``. It applies on top
+of the derivative's copy, and ``make dfe9-sources`` leaves it out. It adds one
+flop (``clipped_sticky`` in ``dfe_regs``, on the core reset and clk_core like
+the other sticky bits), one wire from the combiner (``clip_event``) and bit 6
+of the ``STATUS`` read path.

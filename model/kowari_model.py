@@ -77,6 +77,7 @@ CORE_RESET = 1 << 2
 SMP_RESET = 1 << 3
 INIT_BUSY = 1 << 4
 BUSY = 1 << 5
+CLIPPED = 1 << 6  # kowari_dfe9 with the CLIPPED change only
 STICKY_BITS = OVERFLOW | CORE_RESET | SMP_RESET
 
 
@@ -426,8 +427,10 @@ class UnknownState(Exception):
 class KowariDfe:
     """Register-level state of the block between bursts, with one coefficient set per remote."""
 
-    def __init__(self, arrangement=None):
+    def __init__(self, arrangement=None, clipped_status=False):
         self.arrangement = arrangement or BUILT
+        self.clipped_status = clipped_status
+        self.sticky_bits = STICKY_BITS | (CLIPPED if clipped_status else 0)
 
         # banks hold random data at power-up, so every set starts unknown
         self.banks = [None] * REMOTES
@@ -446,7 +449,7 @@ class KowariDfe:
 
     def smp_reset(self):
         self.halted = True
-        self.sticky |= SMP_RESET
+        self.sticky = (self.sticky & ~CLIPPED) | SMP_RESET
         self.clear_ring()
 
     def ring_overflow(self):
@@ -493,7 +496,7 @@ class KowariDfe:
             self.marked.add(data & 0x1F)
             self.run_initialization()
         elif address == STATUS:
-            self.sticky &= ~(data & STICKY_BITS)
+            self.sticky &= ~(data & self.sticky_bits)
         elif address == EMPTY_SLOTS:
             self.empty_slots = 0
 
@@ -551,6 +554,7 @@ class KowariDfe:
         self.pass_pairs(len(pairs))
         if cut_after is None:
             self.banks[remote] = result.taps
+            self.note_outputs(result.symbols)
             self.count_burst(result.empty_slots)
             self.land_behind_header()
             return result
@@ -562,7 +566,13 @@ class KowariDfe:
             raise ValueError("a cut burst must have no write behind its header")
         self.banks[remote] = None
         result.symbols = result.symbols[:cut_after]
+        self.note_outputs(result.symbols)
         return result
+
+    def note_outputs(self, symbols):
+        # only the outputs given with out_valid count, so a cut burst passes its first ones alone
+        if self.clipped_status and any(any(symbol.y_saturated) for symbol in symbols):
+            self.sticky |= CLIPPED
 
     def land_behind_header(self):
         writes, self.behind_header = self.behind_header, []

@@ -1,8 +1,8 @@
 import unittest
 
 from kowari_model import (
-    ARM, ARRANGEMENTS, BUILT, BURST_LENGTH, CONTROL, FEEDBACK, ID, INIT, MU_REPLICA, PREAMBLE_SEED, PSK_POINTS, REPLICA,
-    STATUS, BurstArithmetic, BurstConfig, KowariDfe, Taps, UnknownState, add_saturated, pack_output, pack_pair,
+    ARM, ARRANGEMENTS, BUILT, BURST_LENGTH, CLIPPED, CONTROL, FEEDBACK, ID, INIT, MU_REPLICA, PREAMBLE_SEED, PSK_POINTS,
+    REPLICA, STATUS, BurstArithmetic, BurstConfig, KowariDfe, Taps, UnknownState, add_saturated, pack_output, pack_pair,
     preamble_symbols, rot, run_burst, slice_8psk, slice_qpsk,
 )
 from make_cases import PULSE_WIDTHS_PS, LateLastTap
@@ -329,6 +329,66 @@ class Registers(unittest.TestCase):
         self.assertNotEqual(result.taps, trained)
         self.assertEqual(block.taps_of(3), Taps.initial())
         self.assertEqual(block.read(MU_REPLICA), 0)
+
+
+class ClippedStatus(unittest.TestCase):
+    # With a0 at 32700 on reference code 0, x = 16 s - 2043 for cursor sample s, so -128 clips and 0 gives -511.
+    def armed_block(self, clipped_status):
+        block = KowariDfe(clipped_status=clipped_status)
+        block.write(STATUS, 0xFFFF)
+        block.write(ARM, 1)
+        block.write(BURST_LENGTH, 2)
+        taps = Taps.initial()
+        taps.replica[0] = (32700, 0)
+        block.banks[3] = taps
+        return block
+
+    def burst(self, block, cursors, cut_after=None):
+        pairs = [pack_pair((0, 0), (0, 0))] * 14
+        for n, cursor in enumerate(cursors):
+            pairs[6 + n] = pack_pair(cursor, (0, 0))
+        return block.burst(3, pairs, [0] * 33, cut_after=cut_after)
+
+    def test_off_by_default(self):
+        block = self.armed_block(False)
+        result = self.burst(block, [(-128, 0), (0, 0)])
+        self.assertEqual(result.symbols[0].y_saturated, (True, False))
+        self.assertEqual(block.read(STATUS), 0x0000)
+        block.write(STATUS, CLIPPED)
+        self.assertEqual(block.read(STATUS), 0x0000)
+
+    def test_set_held_and_cleared(self):
+        block = self.armed_block(True)
+        result = self.burst(block, [(0, 0), (0, 0)])
+        self.assertEqual(result.symbols[0].y, (-511, 0))
+        self.assertEqual(block.read(STATUS), 0x0000)
+        self.burst(block, [(0, 0), (-128, 0)])
+        self.assertEqual(block.read(STATUS), CLIPPED)
+        self.burst(block, [(0, 0), (0, 0)])
+        self.assertEqual(block.read(STATUS), CLIPPED)
+        for data in (0x0000, 0x000E, 0xFFBF):
+            block.write(STATUS, data)
+            self.assertEqual(block.read(STATUS), CLIPPED)
+        block.write(STATUS, CLIPPED)
+        self.assertEqual(block.read(STATUS), 0x0000)
+
+    def test_either_reset_clears_it(self):
+        block = self.armed_block(True)
+        self.burst(block, [(-128, 0), (0, 0)])
+        block.ring_overflow()
+        self.assertEqual(block.read(STATUS), CLIPPED | 0x0003)
+        block.smp_reset()
+        self.assertEqual(block.read(STATUS), 0x000B)
+        block.write(STATUS, 0xFFFF)
+        block.write(ARM, 1)
+        self.burst(block, [(-128, 0), (0, 0)])
+        block.core_reset()
+        self.assertEqual(block.read(STATUS), 0x0005)
+
+    def test_cut_burst_counts_its_outputs_alone(self):
+        block = self.armed_block(True)
+        self.burst(block, [(0, 0), (-128, 0)], cut_after=1)
+        self.assertEqual(block.read(STATUS), 0x0000)
 
 
 class Ring(unittest.TestCase):
