@@ -381,6 +381,7 @@ ci-goals:
 model:
 	python3 model/make_cases.py
 	python3 model/make_cases.py --lanes 9
+	python3 model/make_cases.py --lanes 9 --clipped
 
 .PHONY: ci ci-function ci-layout ci-layout-a ci-layout-b ci-goals model
 
@@ -484,3 +485,59 @@ dfe9-checks: dfe9-sources
 		done; \
 	done
 
+
+# METAL-ONLY ECO OF THE DERIVATIVE
+# STATUS bit 6 (CLIPPED) is added to the derivative with spare cells only. The
+# ECO copy holds the derivative's sources as built, with the patches in
+# kowari_dfe9/eco/ applied and the revisions' patch lists beside its flow
+# scripts. Its flow reads each revision's final database from the derivative's
+# build, which must exist (make dfe9-signoff) and is never written, and the
+# new RTL is synthesized there as the reference netlist for equivalence.
+DFE9_ECO = build/kowari_dfe9_eco
+DFE9_ECO_PATCHES = $(sort $(wildcard kowari_dfe9/eco/*.patch))
+DFE9_ECO_LISTS = $(sort $(wildcard kowari_dfe9/eco/clipped_*.tcl))
+DFE9_ECO_CONFIG = signoff/kowari_dfe9_eco.toml
+DFE9_ECO_MAKE = $(MAKE) --no-print-directory -C $(DFE9_ECO)
+
+.PHONY: dfe9-eco-sources dfe9-eco-synth dfe9-eco-signoff
+dfe9-eco-sources:
+	test -f $(DFE9)/Makefile
+	rm -rf $(DFE9_ECO).new
+	mkdir -p $(DFE9_ECO).new
+	rsync -r --exclude /build $(DFE9)/ $(DFE9_ECO).new/
+	for patch in $(DFE9_ECO_PATCHES); do patch -s -p1 -d $(DFE9_ECO).new < $$patch || exit 1; done
+	cp $(DFE9_ECO_LISTS) $(DFE9_ECO).new/flow/
+	mkdir -p $(DFE9_ECO)
+	rsync -rc --delete --exclude /build $(DFE9_ECO).new/ $(DFE9_ECO)/
+	rm -rf $(DFE9_ECO).new
+
+dfe9-eco-synth: dfe9-eco-sources
+	$(DFE9_ECO_MAKE) synth
+
+dfe9-eco-gds-%: dfe9-eco-sources
+	$(DFE9_ECO_MAKE) REV=$* ECO_BASE=$(abspath $(DFE9))/build/flow/$*/results build/flow/$*/results/6_final.gds
+
+dfe9-eco-check-%: dfe9-eco-synth
+	status=0; \
+	signoff run $(DFE9_ECO_CONFIG) -D rev=$* --record --out build/signoff/kowari_dfe9-eco-$* || status=1; \
+	$(DFE9_ECO_MAKE) REV=$* final-checks || status=1; \
+	$(DFE9_ECO_MAKE) REV=$* views || status=1; \
+	$(DFE9_ECO_MAKE) REV=$* check-views || status=1; \
+	$(MAKE) --no-print-directory dfe9-eco-clip-$* || status=1; \
+	exit $$status
+
+# CLIPPED runs on a netlist
+dfe9-eco-clip-%: dfe9-eco-sources
+	WORK=$(DFE9_ECO)/build/checks/clip_$* kowari_dfe9/eco/clip_netlist.sh $(DFE9_ECO)/build/flow/$*/results/6_final.v
+
+dfe9-eco-clip-synth: dfe9-eco-synth
+	WORK=$(DFE9_ECO)/build/checks/clip_synth kowari_dfe9/eco/clip_netlist.sh $(DFE9_ECO)/build/flow/synth/results/1_2_yosys.v
+
+# Both revisions' ECOs side by side, on four threads each, then their
+# sign-off, checks and views, and revision B held to revision A
+dfe9-eco-signoff: dfe9-eco-synth
+	$(MAKE) --no-print-directory -j2 dfe9-eco-gds-a dfe9-eco-gds-b
+	status=0; \
+	$(MAKE) --no-print-directory -k -j2 dfe9-eco-check-a dfe9-eco-check-b || status=1; \
+	$(DFE9_ECO_MAKE) compare-revisions || status=1; \
+	exit $$status

@@ -626,6 +626,195 @@ write every committed case of both lane counts. The check failed on a copy with
 added (``rtl/kowari_dfe.v: FAILED`` and ``not in release 1.1:
 flow/extra.tcl``), and passed again once both were undone.
 
+CLIPPED status bit (kowari_dfe9 ECO)
+====================================
+
+The derivative's ECO adds STATUS bit 6, CLIPPED. It is set when an output
+given with out_valid had x >>> 2 or q >>> 2 outside [-512, 511] before the
+saturation, and it is sticky like bits 1 to 3. Writing 1 to bit 6 clears it,
+and a set on the edge of the clearing write wins. It reads 0 after either
+reset, although a sample-domain reset keeps every other register. It halts
+nothing, and STATUS still resets to 0x0005. The released block and the
+derivative without the ECO read 0 in bit 6.
+
+Model and cases
+---------------
+
+``KowariDfe(clipped_status=True)`` models the bit, and it is off by default,
+so every earlier case is written as committed. With it, a burst sets the bit
+when any output it gives clips (for a cut burst, only the outputs before the
+cut), either reset clears it, and a STATUS write clears it with bit 6. The
+``ClippedStatus`` unit tests cover the option, and each of the four failed
+once on a scratch copy of the model with that behaviour broken.
+
+``python3 model/make_cases.py --lanes 9 --clipped`` writes the three cases
+into ``tests/cases/kowari_dfe9_clipped``, and ``make model`` now runs it as a
+third step. With ``--clipped`` and ``--out``, the twelve nine-lane cases can
+be written under the CLIPPED model too. They come out byte for byte as
+committed, because no locked case reads STATUS after a clip: ``training``
+(245 clipped outputs in 12 bursts) and ``edges`` (26 in one burst) read it
+only in their first record, at power-on.
+
+Scene bursts clip only by chance, so the cases place every symbol. A shaping
+remote first adapts its replica class alone (MU_REPLICA 128, the other step
+sizes 0, 96 symbols) on an unshaped inbound of gain 1.0 under an unshaped
+outbound carrier of 0.9, which leaves a lead tap a10 near 0.75. All step sizes
+are then 0. With the initial feedforward set the cursor sample moves x and q
+in steps of 16 and touches no other symbol, and the replica terms give the
+low bits. The generator chooses each reference for its own symbol through a0
+and for the symbol that a10 puts it under, goes back one reference when no
+code fits, and stops unless exactly the planned symbols clip. Each symbol
+gets a range of x >>> 2 and one of q >>> 2:
+
+============ ==================================
+range        x >>> 2 or q >>> 2
+============ ==================================
+quiet        -320 to 320
+close        448 to 511, or -512 to -448
+top, bottom  511, -512 (on the bound, kept)
+just past    512, -513
+outside      512 to 620, or -620 to -513
+============ ==================================
+
+================ ======= ======= ===============================================
+case             records symbols checks
+================ ======= ======= ===============================================
+clip_status      1853    292     the bit stays 0 over 8 symbols on the bounds
+                                 (511 and -512 in I and in Q) among close ones;
+                                 it sets on one component just past one bound
+                                 (I at 512 on the first output, I at -513 on
+                                 the last, Q at 512 mid-burst, Q at -513 on the
+                                 last) and on both components of one symbol,
+                                 each time read as 0x0040 and cleared; it holds
+                                 over 300 cycles, a burst with no clip, STATUS
+                                 writes of 0x0000, 0x000E and 0xFFBF, ARM and a
+                                 MU_FF write; it is kept through a ring overflow
+                                 (0x0043) and cleared apart from OVERFLOW
+                                 (0x0003); a clearing write on the edge that
+                                 gives output 7 of 12 leaves it set when that
+                                 output clips, clears it when only output 6
+                                 clipped, and leaves it set when both did
+clip_reset_core  1556    360     a core reset while idle with the bit set
+                                 (0x0005 after it), the bit set again after the
+                                 re-arm, then core resets in a burst in which
+                                 every output clips, falling right after output
+                                 12 and 5 cycles later, so that the logic enters
+                                 reset on the next output's edge; a final set
+clip_reset_smp   3816    900     a sample reset while idle (0x0009 after it,
+                                 the remote's set kept), the bit set again, then
+                                 sample resets in bursts in which every output
+                                 clips, with the next output due on edge 1 to 5
+                                 after the fall (held for six clk_smp cycles)
+                                 and the 16,364 ps pulse at 3 and 4; a final set
+================ ======= ======= ===============================================
+
+Every reset is followed by the bench's first-cycle probe, and the case's own
+STATUS read comes next. After a cut burst the remote is initialized and
+shaped again, because the model takes its set as unknown.
+
+The clearing write of ``clip_status`` must land on an out_valid edge. The
+monitor counts an output one edge after out_valid rises, the register host
+raises reg_req two falling edges after the script moves on, and reg_ack
+rises three edges after that, so a write started as WAIT_OUTPUTS returns acts
+six edges after the out_valid edge. The script waits 2 more cycles (the slot
+of 8 less 6) to reach the next output's edge. This holds only with no empty
+slot between the two outputs, so the case ends with EMPTY_SLOTS read as 0.
+
+The E of RESET_SMP counts to the edge on which the monitor sees the output,
+so the slicer step falls one edge earlier. On the ECO RTL, with E = 4, the
+last step that runs is on the third edge after the fall, and the sample
+reset's halt event reaches the register block two edges later.
+
+Runs and results
+----------------
+
+``kowari_dfe9/eco/design.json`` points at the patched copy in
+``build/kowari_dfe9_eco`` and keeps the twelve locked runs of the derivative.
+The sign-off command takes no more than twelve runs in a design file, so the
+three new ones stand in ``signoff/kowari_dfe9_eco.toml`` as an extra bench,
+with ``+case_dir=tests/cases/kowari_dfe9_clipped``. They count for coverage
+and mutants, but the command's bench check and gate simulation leave them
+out. One new run alone is run with
+
+.. code-block:: sh
+
+   build/bench/obj/sim +test=clip_status +case_dir=tests/cases/kowari_dfe9_clipped +period_ns=7.2727
+
+after the bench is built on the files of ``build/kowari_dfe9_eco`` as in
+Build and run above. Results of ``signoff run --only
+lock,design,bench,coverage,mutants`` on the ECO design file:
+
+================================= ==========================================
+item                              result
+================================= ==========================================
+bench                             12 of 12 runs pass, and the three new ones
+                                  pass in coverage and mutants (45 us, 34 us
+                                  and 80 us of simulated time)
+lines                             733 of 733 (100 %)
+branches                          313 of 314 (99.68 %), the scan_mode arm of
+                                  ``dfe_reset_sync`` as before
+mutants, default draw             30 of 30, control 20 of 20 (1 more proved
+                                  equivalent)
+mutants, seeds 2 to 7             26 to 29 of 30, control 18 to 20 of 20;
+                                  no survivor in the new logic, and
+                                  ``clipped_sticky`` stuck at 1 (seed 6) is
+                                  caught by ``registers``
+================================= ==========================================
+
+On the derivative without the ECO, each new case fails on its first read of
+0x0040 (``clip_status`` at record 534, the other two at record 440). We also
+edited scratch copies of the ECO RTL, outside the repository, and ran the
+three cases on each:
+
+=============================================== ==============================
+RTL edit                                        first failure
+=============================================== ==============================
+clip taken from I alone                         clip_status, record 726
+clip taken from Q alone, or needing both        clip_status, record 534
+positive bound alone, negative bound alone      clip_status, records 630, 534
+bounds one step too tight (511 or -512 clips)   clip_status, record 440
+bounds one step too loose at the top, bottom    clip_status, records 534, 630
+bounds at +-1024 or +-256                       records 534, 343
+clip not gated by the slicer step               clip_status, record 343
+clearing write wins over a set                  clip_status, record 1674
+cleared by any STATUS write, or by bit 1        clip_status, records 1208, 536
+never cleared, or not held                      clip_status, records 536, 534
+reset value 1, or no core reset                 record 0, clip_reset_core 444
+no clear by the sample reset                    clip_reset_smp, record 444
+set three edges late                            clip_reset_smp, record 2013
+                                                (E = 4)
+read back as bit 7                              clip_status, record 534
+sample reset clear below the set in priority    all three pass
+=============================================== ==============================
+
+The last edit passes because no slicer step can fall on the edge of the
+sample reset's clear in this RTL, so the order of the two is not seen at the
+ports.
+
+Gate netlists
+-------------
+
+``kowari_dfe9/eco/clip_netlist.sh NETLIST`` stands in for the sign-off's gate
+simulation of the three new runs, which the command leaves out because it
+takes at most twelve runs. It builds the derivative's bench with Verilator on
+the netlist, the kit's standard-cell models (prepared as for the scan shift
+check) and the SRAM's model, and passes only when each run ends with
+``BENCH PASS`` from a random start of the flops and SRAMs.
+``make dfe9-eco-clip-synth`` runs it on the resynthesized netlist, and
+``make dfe9-eco-clip-a`` and ``dfe9-eco-clip-b`` on the final netlists.
+
+=================================== ===========================================
+netlist                             result
+=================================== ===========================================
+ECO, resynthesized                  all three pass
+no ECO, synthesized                 each fails on its first read of 0x0040, at
+                                    the records of the RTL (534, 440 and 440)
+no ECO, revision A's final          the same
+=================================== ===========================================
+
+The build takes about 5 to 10 minutes on four threads and the three runs
+about 1 minute.
+
 Not checked
 ===========
 
@@ -648,3 +837,16 @@ Not checked
 - Nine lanes: the extra stage was modelled as a delay of the whole port A
   request in the bank wrapper, not as a change to the update path itself.
 - Nine lanes: gate simulation, which needs the derivative's final netlist.
+- CLIPPED in the first-cycle probe. The bench's own STATUS read after each
+  reset checks HALTED and the reset bit alone, so bit 6 is first compared by
+  the case's read a few cycles later. The bit is sticky and nothing clears it
+  in between, so a 1 at the probe would still show there.
+- CLIPPED and a clearing write on one edge are told apart only because the
+  ECO RTL sets the bit on the edge that raises out_valid. A design that set it
+  one edge later would pass the race part whichever of the two won.
+- CLIPPED after a ring overflow in mid-burst, which the bench cannot cause
+  (the slicer step's gating by ``halted`` stays a survivor, as before).
+- CLIPPED on the ECO's final netlists, until they are built and
+  ``make dfe9-eco-clip-a`` and ``dfe9-eco-clip-b`` are run. Unknown values in
+  the three new runs on a netlist are not seen either, because Verilator
+  simulates two states.

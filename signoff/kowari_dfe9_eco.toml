@@ -1,0 +1,89 @@
+include = "signoff/kowari_dfe9.limits.toml"
+name = "kowari_dfe9-eco-$rev"
+design = "kowari_dfe9/eco/design.json"
+patience = 4
+
+[vars]
+rev = "a"
+stage = "6_final"
+
+[files]
+synth = "build/kowari_dfe9_eco/build/flow/synth/results/1_2_yosys.v"
+odb = "build/kowari_dfe9_eco/build/flow/$rev/results/$stage.odb"
+gds = "build/kowari_dfe9_eco/build/flow/$rev/results/6_final.gds"
+
+# METAL-ONLY ECO
+# Each revision is its base's final database with spare cells connected, and
+# its netlist is held to the resynthesized RTL by equiv.
+
+[frozen]
+start = "build/kowari_dfe9/build/flow/$rev/results/6_final.odb"
+keep = ["base_layers", "pins", "outline"]
+reason = "STATUS bit 6 (CLIPPED) is added in metal only, so every cell of the base keeps its master and its place, spares included, and only the routing changes"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["build/kowari_dfe9_eco/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/kowari_dfe9_eco/constraints/shift.sdc"]
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+reason = "the register request is asynchronous and enters through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_we", "reg_addr", "reg_wdata"]
+reason = "the host holds write enable, address and data from before the request until the acknowledge, and they are sampled only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_smp_n"]
+modes = ["func"]
+reason = "each reset enters every domain it reaches through a two-flop reset synchronizer; the core logic and the ring read side take it on a clock edge, and only the handshake outputs, out_valid and the ring write side are cleared at once"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_wr.write_gray", "u_ring_wr.write_pointer[8]", "u_ring_rd.read_gray", "u_ring_wr.overflow", "u_sequencer.armed"]
+reason = "Gray pointers of the ring, the level overflow flag and the armed state cross through two-flop synchronizers; synthesis merges the write pointer's Gray and binary top bits, which are equal, into write_pointer[8]"
+
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[15]"]
+reason = "the register port is 16 bits wide and no register has a writable bit 15 (the widest field, PREAMBLE_SEED, is 15 bits)"
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted in the layout flow"
+
+# CLIPPED RUNS
+# The design file keeps the twelve locked runs, which are as many as the
+# sign-off command takes, so the three CLIPPED cases run here. They count for
+# coverage and mutants but not for the bench check or gate simulation, and
+# kowari_dfe9/eco/clip_netlist.sh runs them on the netlists instead.
+
+[[extra_bench]]
+top = "kowari_dfe_tb"
+files = ["build/kowari_dfe9_eco/tb/kowari_dfe_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+    "+test=clip_status +case_dir=tests/cases/kowari_dfe9_clipped",
+    "+test=clip_reset_core +case_dir=tests/cases/kowari_dfe9_clipped",
+    "+test=clip_reset_smp +case_dir=tests/cases/kowari_dfe9_clipped",
+]
