@@ -77,6 +77,8 @@ run what                           stage      WNS (ns) TNS (ns) hold (ns) overfl
 33  dfe9 base with spares, B       global rt. -0.30    -7.17    not read  0        none   not recorded
 33  dfe9 base with spares, A       sign-off   +0.341   0        +0.032    0        0      1,261,917
 33  dfe9 base with spares, B       sign-off   +0.287   0        +0.028    0        0      1,261,629
+34  CLIPPED metal ECO, A           det. route not read not read not read  not run  ant. 1 not recorded
+34  CLIPPED metal ECO, B           sign-off   see rec. 0        see rec.  not run  see rec 1,261,629
 === ============================== ========== ======== ======== ========= ======== ====== ============
 
 DRC is the detailed router's own count; it is not counted before detailed
@@ -129,3 +131,6 @@ checkout of 882acb7 that ran ``make signoff`` and ``make dfe9-signoff`` side
 by side; the release bars passed on all four databases.
 Run 33's rows are the spare-cell base's global routes and whole sign-off,
 both SIGNOFF PASS, from one build copy of d05bed5.
+Run 34's rows are the first metal-only ECO on run 33's bases: revision A's
+stage stopped on an antenna violation of a new net, and revision B's sign-off
+failed on antenna (runs/34).

@@ -161,6 +161,33 @@ clock power, and the larger outline and the spares' tie and chain nets take
 because the register port's reg_rdata[4] is clocked 0.38 ns after the mean,
 within the 0.5 ns limit.
 
+### Metal-only change: STATUS bit 6 (run 34, not signed off)
+
+STATUS bit 6, CLIPPED (doc/interface.rst), is the first late change, made on
+the signed-off base with spare cells alone. Its RTL is
+`kowari_dfe9/eco/rtl.patch`, its sign-off configuration
+`signoff/kowari_dfe9_eco.toml` (names `kowari_dfe9-eco-a` and `-b`, the same
+limits, a [frozen] table against the base with base_layers, pins and outline
+kept), and `make dfe9-eco-signoff` builds and signs off both revisions from
+the base's final databases. The new tests are three cases of their own
+(tests/cases/kowari_dfe9_clipped). The command allows twelve bench runs and
+the locked runs fill them, so the three run as an extra bench in coverage and
+mutants, and `kowari_dfe9/eco/clip_netlist.sh` runs them on a netlist in
+place of the command's gate simulation. On the new RTL the twelve locked runs
+pass, with 100% of lines, 99.7% of branches, 30 of 30 mutants and 20 of 20
+in control, and the three new runs pass on the RTL, on the resynthesized
+netlist and on revision A's first ECO netlist; each fails on the base.
+
+In run 34 revision B's ECO ran in 20 minutes. Its sign-off passes frozen,
+equiv, rtl, slack (setup +0.2425 ns, 0.045 ns below the base, hold +0.0279
+ns), electrical, gate simulation, LVS and routing, but fails on antenna: the
+router re-routed a neighbouring net (reference_ready), which now breaks the
+cumulative ratio at a scan input (354.9 against 200). Its DRC had not ended
+when the run was recorded. Revision
+A's ECO stopped on its own antenna check, on the reset event's new net of
+about 1 mm. Neither ECO'd revision is signed off, and release 1.3 is not
+made (runs/34).
+
 ## Status
 
 - Closed: the specification, interface and review table (R1 to R27); the
@@ -207,12 +234,22 @@ within the 0.5 ns limit.
     their logic, so most of it stands in the spine (doc/floorplan.rst);
   - revision B's timing-driven global placement reports a worst slack of
     0, so it may weight no net;
-  - the flow's last report and the project's reports on routed databases,
-    and the released block's ECO, still read the flow constraints over a
-    written SDC, the pattern that crashed run 31's ECO. The released ECO
+  - in the released block, the flow's last report, the project's reports on
+    routed databases and the ECO still read the flow constraints over a
+    written SDC, the pattern that crashed run 31's ECO (the derivative's
+    read them once since run 33). The released ECO
     crashed once in the same arrival search, on fourteen threads (run 10),
     and none of them has crashed since;
   - the IR figure is static, with ideal supplies at the TopMetal1 pins.
+- Spare cells and the metal-only change: the derivative's base with 92
+  spare clusters is signed off in both revisions (run 33, d05bed5). The
+  metal-only change of STATUS bit 6 is scripted, but neither ECO'd revision
+  is signed off (run 34): revision A's ECO fails its antenna check on a new
+  net of about 1 mm, and revision B's fails sign-off's antenna check on a
+  neighbouring net that the router moved. Release 1.3 is not made. The
+  derivative's final report and its reports on routed databases now read the
+  flow constraints once; the released block's scripts stay as released, so
+  that weakness stays listed there.
 - Build the views with `make views REV=a` and `make views REV=b` after
   `make signoff` (or after the revision's `make gds`).
 - `make signoff` runs both revisions side by side on seven threads each; on
