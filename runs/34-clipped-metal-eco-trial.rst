@@ -65,11 +65,12 @@ net split by a spare buffer, so that no gate sees the long Metal4 alone. That
 was not done in this run.
 
 Revision B's sign-off (``make dfe9-eco-check-b``, the ECO configuration with
-the locked limits) passed every check that had ended when this record was
-written but one, and its DRC had not ended:
+the locked limits) passed every check but one:
 
 .. code-block:: text
 
+   SIGNOFF FAIL kowari_dfe9-eco-b (not signed off): 29 passed; failed: antenna;
+   not applicable: rebuilt, levels, faults, record
    FAIL  antenna      0 of 1 items passed
    PASS  frozen       3 of 3 items passed
    PASS  equiv        6 of 6 items passed
@@ -79,6 +80,7 @@ written but one, and its DRC had not ended:
    PASS  gatesim      24 of 24 items passed
    PASS  lvs          10 of 10 items passed
    PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
 
    Net: reference_ready
      Pin:   u_sequencer.refs_taken\[0\]$_DFF_PN0_/SCD (sg13g2_sdfrbpq_1)
@@ -92,6 +94,11 @@ kept, no cell added, moved or resized) and the equivalence with the
 resynthesized RTL pass. Setup at slow is +0.2425 ns on the slicer step
 (u_combine.sum_q[1] to error_y_q[7]), 0.045 ns less than the base's
 +0.2872 ns, and hold at fast +0.0279 ns, the base's figure.
+
+Its figures are recorded as ``kowari_dfe9-eco-b`` in ``runs/signoff.csv``.
+The project's final checks, views and netlist run of the CLIPPED cases on
+this database were still running when the run was recorded and are not
+reported here.
 
 Next: the ECO's antenna check must read every net that the router changed,
 not only the touched ones, and revision A's list must keep the reset event's

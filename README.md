@@ -182,8 +182,8 @@ In run 34 revision B's ECO ran in 20 minutes. Its sign-off passes frozen,
 equiv, rtl, slack (setup +0.2425 ns, 0.045 ns below the base, hold +0.0279
 ns), electrical, gate simulation, LVS and routing, but fails on antenna: the
 router re-routed a neighbouring net (reference_ready), which now breaks the
-cumulative ratio at a scan input (354.9 against 200). Its DRC had not ended
-when the run was recorded. Revision
+cumulative ratio at a scan input (354.9 against 200): SIGNOFF FAIL, 29
+passed, DRC among them. Revision
 A's ECO stopped on its own antenna check, on the reset event's new net of
 about 1 mm. Neither ECO'd revision is signed off, and release 1.3 is not
 made (runs/34).
