@@ -499,7 +499,7 @@ DFE9_ECO_LISTS = $(sort $(wildcard kowari_dfe9/eco/clipped_*.tcl))
 DFE9_ECO_CONFIG = signoff/kowari_dfe9_eco.toml
 DFE9_ECO_MAKE = $(MAKE) --no-print-directory -C $(DFE9_ECO)
 
-.PHONY: dfe9-eco-sources dfe9-eco-synth dfe9-eco-signoff
+.PHONY: dfe9-eco-sources dfe9-eco-synth dfe9-eco-signoff dfe9-eco-image
 dfe9-eco-sources:
 	test -f $(DFE9)/Makefile
 	rm -rf $(DFE9_ECO).new
@@ -532,6 +532,20 @@ dfe9-eco-clip-%: dfe9-eco-sources
 
 dfe9-eco-clip-synth: dfe9-eco-synth
 	WORK=$(DFE9_ECO)/build/checks/clip_synth kowari_dfe9/eco/clip_netlist.sh $(DFE9_ECO)/build/flow/synth/results/1_2_yosys.v
+
+# A revision's patch list, or another given as ECO_LIST, judged on the
+# global routes before the stage routes it in detail
+dfe9-eco-screen-%: dfe9-eco-sources
+	$(DFE9_ECO_MAKE) REV=$* ECO_BASE=$(abspath $(DFE9))/build/flow/$*/results screen
+
+# The ECO'd revisions' routed pictures with the used spare cells marked, in
+# the size and colours of the derivative's pictures
+dfe9-eco-image: dfe9-eco-image-a dfe9-eco-image-b
+
+dfe9-eco-image-%: dfe9-eco-sources
+	$(DFE9_ECO_MAKE) REV=$* image-eco
+	convert $(DFE9_ECO)/build/flow/$*/routed_eco.png -filter point -resize 800x900 -colors 32 \
+		PNG8:runs/images/routed_dfe9_eco_$*.png
 
 # Both revisions' ECOs side by side, on four threads each, then their
 # sign-off, checks and views, and revision B held to revision A

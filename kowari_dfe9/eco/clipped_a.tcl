@@ -13,6 +13,12 @@ eco_output spare_55_mux2/X eco_clipped_step
 eco_input spare_55_mux2/A0 _220871_/Y                   ;# step; A1 stays tied low
 eco_input spare_55_mux2/S eco_clipped_smp_reset
 
+# The reset event's Metal4 run of about 800 um broke the antenna rule at the
+# select alone (ratio 265, limit 200, run 34). A spare NAND input beside it
+# adds 0.24 um2 of gate area to the select's 0.41 and drives nothing, which
+# takes the ratio to about 166.
+eco_input spare_55_nand2_0/A eco_clipped_smp_reset
+
 # STICKY FLOP
 eco_output spare_39_or2/X eco_clipped_step_hold
 eco_input spare_39_or2/A eco_clipped_step

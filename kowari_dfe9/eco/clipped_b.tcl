@@ -26,25 +26,31 @@ eco_output spare_39_buf_4/X eco_clipped
 eco_input spare_39_buf_4/A spare_39_flop_0/Q
 
 # CLEAR
-# Cluster 23 buffers the sample-domain reset event beside its flop, and
-# cluster 47 lies between the STATUS write decode and the read path.
+# Cluster 23 buffers the sample-domain reset event beside its flop. The
+# clear and hold gates sit in cluster 60, south of the reference registers,
+# which this revision's lower notch floor brings down beside cluster 47:
+# with the whole patch in cluster 47 the router moved reference_ready past
+# the antenna limit (run 34).
 eco_output spare_23_buf_4/X eco_clipped_smp_reset
 eco_input spare_23_buf_4/A {u_sequencer.smp_reset_event$_DFF_PN0_/Q}
-eco_output spare_47_nor2_0/Y eco_clipped_clear
-eco_input spare_47_nor2_0/A _245524_/Y                  ;# write_status, inverted
-eco_input spare_47_nor2_0/B _216971_/Y                  ;# reg_wdata[6], inverted
-eco_output spare_47_nor2_1/Y eco_clipped_keep
-eco_input spare_47_nor2_1/A eco_clipped_clear
-eco_input spare_47_nor2_1/B eco_clipped_smp_reset
-eco_output spare_47_and2/X eco_clipped_hold_near
-eco_input spare_47_and2/A eco_clipped
-eco_input spare_47_and2/B eco_clipped_keep
-eco_output spare_47_buf_4/X eco_clipped_hold
-eco_input spare_47_buf_4/A eco_clipped_hold_near
+eco_output spare_60_nor2_0/Y eco_clipped_clear
+eco_input spare_60_nor2_0/A _245524_/Y                  ;# write_status, inverted
+eco_input spare_60_nor2_0/B _216971_/Y                  ;# reg_wdata[6], inverted
+eco_output spare_60_nor2_1/Y eco_clipped_keep
+eco_input spare_60_nor2_1/A eco_clipped_clear
+eco_input spare_60_nor2_1/B eco_clipped_smp_reset
+eco_output spare_60_and2/X eco_clipped_hold_near
+eco_input spare_60_and2/A eco_clipped
+eco_input spare_60_and2/B eco_clipped_keep
+eco_output spare_60_buf_4/X eco_clipped_hold
+eco_input spare_60_buf_4/A eco_clipped_hold_near
 
 # READ PATH
 # Bit 6 of the STATUS read value is 0 in the base, so the decode of address
-# 0x04 selects the sticky bit in place of the other registers' bit 6.
+# 0x04 selects the sticky bit in place of the other registers' bit 6. From
+# cluster 60 the read value ran 700 um on Metal3 into the port's read mux
+# and met its driver only on Metal4 and Metal5, past the antenna limit (run
+# 35). From cluster 47 it runs on Metal2 and Metal3 alone.
 eco_output spare_47_mux2/X eco_clipped_read
 eco_input spare_47_mux2/A0 _218540_/Y                   ;# bit 6 of the other registers
 eco_input spare_47_mux2/A1 eco_clipped

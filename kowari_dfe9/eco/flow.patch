@@ -9,7 +9,7 @@
  ORFS_SYNTH = $(ORFS) WORK_HOME=$(SYNTH_WORK) RESULTS_DIR=$(SYNTH_WORK)/results \
  	LOG_DIR=$(SYNTH_WORK)/logs REPORTS_DIR=$(SYNTH_WORK)/reports OBJECTS_DIR=$(SYNTH_WORK)/objects
  ORFS_REV = $(ORFS) WORK_HOME=$(WORK) RESULTS_DIR=$(WORK)/results \
-@@ -176,12 +176,26 @@
+@@ -176,12 +176,48 @@
  $(RESULTS)/5_route.odb: $(RESULTS)/5_5_eco.odb $(ECO_INPUTS)
  	$(call ECO_ROUND,5_6_eco,5_5_eco.odb,5_route.odb)
  
@@ -29,6 +29,28 @@
 +	$(ORFS_REV) run RUN_SCRIPT=flow/eco_metal.tcl RUN_LOG_NAME_STEM=6_0_eco_metal NUM_CORES=4 \
 +		ECO_BASE_ODB=$(abspath $(ECO_BASE)/6_final.odb) ECO_PATCH_LIST=flow/clipped_$(REV).tcl
 +
++# A patch list judged on the global routes alone, in a folder of its own:
++# ECO_LIST names another list than the revision's
++SCREEN = $(WORK)/screen
++ECO_LIST ?= flow/clipped_$(REV).tcl
++
++screen:
++	mkdir -p $(SCREEN)/results
++	$(ORFS) WORK_HOME=$(SCREEN) RESULTS_DIR=$(SCREEN)/results LOG_DIR=$(SCREEN)/logs \
++		REPORTS_DIR=$(SCREEN)/reports OBJECTS_DIR=$(SCREEN)/objects FLOORPLAN_REVISION=$(REV) \
++		run RUN_SCRIPT=flow/eco_metal.tcl RUN_LOG_NAME_STEM=6_0_eco_screen NUM_CORES=4 ECO_SCREEN=1 \
++		ECO_BASE_ODB=$(abspath $(ECO_BASE)/6_final.odb) ECO_PATCH_LIST=$(ECO_LIST)
++
++# The routed picture with the used spare cells marked
++image-eco: $(WORK)/routed_eco.png
++
++$(WORK)/routed_eco.png: $(RESULTS)/6_final.odb flow/clipped_$(REV).tcl flow/used_spares.tcl flow/layout_image.py
++	mkdir -p $(WORK)/reports
++	IMAGE_ODB=$(RESULTS)/6_final.odb ECO_PATCH_LIST=flow/clipped_$(REV).tcl USED_SPARES=$(WORK)/reports/used_spares.txt \
++		openroad -no_init -no_splash -exit flow/used_spares.tcl
++	IMAGE_DEF=$(RESULTS)/6_final.def IMAGE_PNG=$@ IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_WIRES=1 \
++		IMAGE_LANES=$(WORK)/reports/used_spares.txt klayout -zz -r flow/layout_image.py
++
  final: $(RESULTS)/6_final.odb
  
  # The final report reads the flow constraints once, as 6_1_fill.sdc.
@@ -41,7 +63,7 @@
  gds: $(RESULTS)/6_final.gds
 --- a/flow/eco_metal.tcl
 +++ b/flow/eco_metal.tcl
-@@ -0,0 +1,380 @@
+@@ -0,0 +1,396 @@
 +source $::env(SCRIPTS_DIR)/load.tcl
 +source $::env(SCRIPTS_DIR)/read_liberty.tcl
 +read_db $::env(ECO_BASE_ODB)
@@ -266,12 +288,6 @@
 +}
 +global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_metal.rpt
 +
-+# ANTENNAS
-+# A long new net can break the antenna rule at a spare's input, and a diode
-+# would be a new cell, so the global routes take jumpers to a higher layer
-+# instead. The base is clean, so only touched nets take them.
-+repair_antennas -jumper_only -iterations 3
-+
 +slicer_report "patched"
 +puts "ECO: touched nets at slow, global routes"
 +puts [format "%-28s %9s %9s %9s %9s  %s" net base slack slew "load pF" endpoint]
@@ -300,6 +316,39 @@
 +    error "the edits add slew, load or fanout violations"
 +}
 +
++# SCREENING
++# With ECO_SCREEN set, a patch list is judged on the global routes and the
++# stage ends here: each touched net's guide length per layer, and the antenna
++# check on the global routes. The checker reads global routes only while no
++# net holds a detailed wire, so every wire is detached for it. The estimate
++# misses a violation that detailed routing makes with other layers (run 35).
++if {[env_var_equals ECO_SCREEN 1]} {
++    puts "ECO: touched nets' global routes, um of guide per layer"
++    foreach name [lsort [dict keys $touched]] {
++        set lengths [dict create]
++        foreach guide [[dict get $touched $name] getGuides] {
++            set box [$guide getBox]
++            dict incr lengths [[$guide getLayer] getName] [expr {max([$box dx], [$box dy]) / 1000}]
++        }
++        puts [format "%-28s %s" $name [join [lmap layer [lsort [dict keys $lengths]] {format "%s %d" $layer [dict get $lengths $layer]}] ", "]]
++    }
++    foreach net [$block getNets] {
++        set wire [$net getWire]
++        if {$wire ne "NULL"} {
++            odb::dbWire_detach $wire
++        }
++    }
++    set estimated 0
++    foreach name [lsort [dict keys $touched]] {
++        if {[check_antennas -net $name] > 0} {
++            puts "ECO: antenna violation on the global routes of $name"
++            incr estimated
++        }
++    }
++    puts "ECO: touched nets breaking the antenna rule on global routes: $estimated"
++    exit
++}
++
 +# DETAILED ROUTING
 +# The flow's own settings, on the threads that the stage was given
 +set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_metal_drc.rpt -verbose 1]
@@ -314,52 +363,41 @@
 +if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
 +    set route_args [concat [list -output_drc $::env(REPORTS_DIR)/6_0_eco_metal_drc.rpt] $::env(DETAILED_ROUTE_ARGS)]
 +}
-+proc wire_lengths {} {
-+    set lengths [dict create]
++proc wire_shapes {} {
++    set shapes [dict create]
 +    foreach net [[ord::get_db_block] getNets] {
 +        set wire [$net getWire]
 +        if {$wire ne "NULL"} {
-+            dict set lengths [$net getName] [$wire getLength]
++            dict set shapes [$net getName] [list [$wire count] [$wire length]]
 +        }
 +    }
-+    return $lengths
++    return $shapes
 +}
-+set lengths_before [wire_lengths]
++set shapes_before [wire_shapes]
 +detailed_route {*}$route_args
 +
-+# A touched net that still breaks the antenna rule is given jumpers on its
-+# detailed route and routed again, twice at most.
-+proc touched_antennas {} {
-+    set count 0
-+    foreach name [dict keys $::touched] {
-+        incr count [check_antennas -net $name]
-+    }
-+    return $count
-+}
-+for {set round 0} {$round < 2 && [touched_antennas] > 0} {incr round} {
-+    repair_antennas -jumper_only
-+    detailed_route {*}$route_args
-+}
-+
 +# RESULT CHECKS
-+# Antenna repair would add diodes, so a violation on a touched net stops the
-+# stage instead. Violations elsewhere are the base's and stay in the report.
++# The base has no antenna violation, and a repair would add diodes, so any
++# violation, on a touched net or on a neighbour that the router moved, stops
++# the stage. The patch list must then change the net's ends.
 +set violations [detailed_route_num_drvs]
 +if {$violations > 0} {
 +    error "detailed routing left $violations violations"
 +}
-+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_metal_antennas.log
-+foreach name [dict keys $touched] {
-+    if {[check_antennas -net $name] > 0} {
-+        error "antenna violation on touched net $name"
-+    }
++set antenna_report $::env(REPORTS_DIR)/6_0_eco_metal_antennas.log
++set antenna_nets [check_antennas -report_file $antenna_report]
++if {$antenna_nets > 0} {
++    set stream [open $antenna_report]
++    set names [regexp -all -inline -line {^Net: (\S+)} [read $stream]]
++    close $stream
++    error "antenna violations on $antenna_nets nets: [lmap {line name} $names {set name}]"
 +}
 +if {![design_is_routed]} {
 +    error "unrouted nets after the ECO"
 +}
 +set moved 0
-+dict for {name length} [wire_lengths] {
-+    if {![dict exists $touched $name] && (![dict exists $lengths_before $name] || [dict get $lengths_before $name] != $length)} {
++dict for {name shapes} [wire_shapes] {
++    if {![dict exists $touched $name] && (![dict exists $shapes_before $name] || [dict get $shapes_before $name] ne $shapes)} {
 +        incr moved
 +    }
 +}
@@ -422,3 +460,76 @@
 +}
 +
 +write_db $::env(RESULTS_DIR)/6_1_fill.odb
+--- a/flow/layout_image.py
++++ b/flow/layout_image.py
+@@ -67,7 +67,7 @@
+ lane_colours = {
+     "ring": "#606060", "sample0": "#d62728", "sample1": "#ff7f0e", "sample2": "#bcbd22",
+     "symbol0": "#2ca02c", "symbol1": "#17becf", "symbol2": "#9467bd", "symbol3": "#e377c2",
+-    "symbol4": "#8c564b", "symbol5": "#1f3a93",
++    "symbol4": "#8c564b", "symbol5": "#1f3a93", "spare": "#e000e0",
+ }
+ if os.environ.get("IMAGE_LANES"):
+     top = layout.top_cell()
+@@ -86,8 +86,9 @@
+         for line in boxes:
+             unit, *corners = line.split()
+             x0, y0, x1, y1 = (round(int(value) * scale) for value in corners)
+-            # Flops are small at this scale, so each is drawn 4 um wide
+-            grow = round(2.0 / layout.dbu)
++            # Flops are small at this scale, so each is drawn 4 um wide, and
++            # a used spare cell 20 um wide
++            grow = round((10.0 if unit == "spare" else 2.0) / layout.dbu)
+             top.shapes(layers[unit]).insert(db.Box(x0 - grow, y0 - grow, x1 + grow, y1 + grow))
+ 
+ view.max_hier()
+--- a/flow/used_spares.tcl
++++ b/flow/used_spares.tcl
+@@ -0,0 +1,47 @@
++read_db $::env(IMAGE_ODB)
++set block [ord::get_db_block]
++set dbu [$block getDbUnitsPerMicron]
++
++# USED SPARES
++# Every spare cell that the patch list names, as a box for the picture, and
++# its distance to the design cells on its nets
++set stream [open $::env(ECO_PATCH_LIST)]
++set names [lsort -unique [regexp -all -inline {spare_\d+_[a-z0-9_]+[a-z0-9]} [read $stream]]]
++close $stream
++if {[llength $names] == 0} {
++    error "no spare cell in $::env(ECO_PATCH_LIST)"
++}
++set out [open $::env(USED_SPARES) w]
++foreach name $names {
++    set inst [$block findInst $name]
++    if {$inst eq "NULL"} {
++        error "no spare cell $name"
++    }
++    set box [$inst getBBox]
++    puts $out "spare [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
++    lassign [$inst getLocation] x y
++    set nearest {}
++    foreach pin [$inst getITerms] {
++        set net [$pin getNet]
++        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
++            continue
++        }
++        foreach other [$net getITerms] {
++            set cell [$other getInst]
++            if {[string match spare_* [$cell getName]]} {
++                continue
++            }
++            lassign [$cell getLocation] cell_x cell_y
++            set distance [expr {(abs($cell_x - $x) + abs($cell_y - $y)) / double($dbu)}]
++            lappend nearest [list $distance [$cell getName] [$net getName]]
++        }
++    }
++    set text "no design cell"
++    if {[llength $nearest] > 0} {
++        lassign [lindex [lsort -real -index 0 $nearest] 0] distance cell net
++        set text [format "%.0f um to %s on %s" $distance $cell $net]
++    }
++    puts [format "%-20s at %7.1f %7.1f  %s" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $text]
++}
++close $out
++puts "used spare cells: [llength $names]"
