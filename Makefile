@@ -524,6 +524,7 @@ dfe9-eco-check-%: dfe9-eco-synth
 	$(DFE9_ECO_MAKE) REV=$* views || status=1; \
 	$(DFE9_ECO_MAKE) REV=$* check-views || status=1; \
 	$(MAKE) --no-print-directory dfe9-eco-clip-$* || status=1; \
+	$(MAKE) --no-print-directory dfe9-eco-paths-$* || status=1; \
 	exit $$status
 
 # CLIPPED runs on a netlist
@@ -537,6 +538,10 @@ dfe9-eco-clip-synth: dfe9-eco-synth
 # global routes before the stage routes it in detail
 dfe9-eco-screen-%: dfe9-eco-sources
 	$(DFE9_ECO_MAKE) REV=$* ECO_BASE=$(abspath $(DFE9))/build/flow/$*/results screen
+
+# The slicer step and the new paths before and after a revision's ECO
+dfe9-eco-paths-%: dfe9-eco-sources
+	$(DFE9_ECO_MAKE) REV=$* ECO_BASE=$(abspath $(DFE9))/build/flow/$*/results report-eco-paths
 
 # The ECO'd revisions' routed pictures with the used spare cells marked, in
 # the size and colours of the derivative's pictures

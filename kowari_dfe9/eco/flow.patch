@@ -9,7 +9,7 @@
  ORFS_SYNTH = $(ORFS) WORK_HOME=$(SYNTH_WORK) RESULTS_DIR=$(SYNTH_WORK)/results \
  	LOG_DIR=$(SYNTH_WORK)/logs REPORTS_DIR=$(SYNTH_WORK)/reports OBJECTS_DIR=$(SYNTH_WORK)/objects
  ORFS_REV = $(ORFS) WORK_HOME=$(WORK) RESULTS_DIR=$(WORK)/results \
-@@ -176,12 +176,48 @@
+@@ -176,12 +176,58 @@
  $(RESULTS)/5_route.odb: $(RESULTS)/5_5_eco.odb $(ECO_INPUTS)
  	$(call ECO_ROUND,5_6_eco,5_5_eco.odb,5_route.odb)
  
@@ -40,6 +40,16 @@
 +		REPORTS_DIR=$(SCREEN)/reports OBJECTS_DIR=$(SCREEN)/objects FLOORPLAN_REVISION=$(REV) \
 +		run RUN_SCRIPT=flow/eco_metal.tcl RUN_LOG_NAME_STEM=6_0_eco_screen NUM_CORES=4 ECO_SCREEN=1 \
 +		ECO_BASE_ODB=$(abspath $(ECO_BASE)/6_final.odb) ECO_PATCH_LIST=$(ECO_LIST)
++
++# The slicer step and the new paths at slow and fast on the base's and the
++# ECO's final databases, with their extracted parasitics
++report-eco-paths:
++	mkdir -p $(WORK)/base
++	cp $(ECO_BASE)/6_final.spef $(WORK)/base/6_final.spef
++	$(ORFS_REV) run RUN_SCRIPT=flow/eco_paths.tcl RUN_LOG_NAME_STEM=eco_paths_base PATHS_NAME=base \
++		PATHS_ODB=$(abspath $(ECO_BASE)/6_final.odb) PATHS_SPEF=$(abspath $(WORK)/base/6_final.spef)
++	$(ORFS_REV) run RUN_SCRIPT=flow/eco_paths.tcl RUN_LOG_NAME_STEM=eco_paths PATHS_NAME=eco \
++		PATHS_ODB=$(abspath $(RESULTS)/6_final.odb) PATHS_SPEF=$(abspath $(RESULTS)/6_final.spef)
 +
 +# The routed picture with the used spare cells marked
 +image-eco: $(WORK)/routed_eco.png
@@ -460,6 +470,51 @@
 +}
 +
 +write_db $::env(RESULTS_DIR)/6_1_fill.odb
+--- a/flow/eco_paths.tcl
++++ b/flow/eco_paths.tcl
+@@ -0,0 +1,42 @@
++source $::env(SCRIPTS_DIR)/load.tcl
++source $::env(SCRIPTS_DIR)/read_liberty.tcl
++read_db $::env(PATHS_ODB)
++source $::env(PLATFORM_DIR)/setRC.tcl
++source flow/corner_rc.tcl
++read_sdc $::env(CTS_SDC_FILE)
++set_propagated_clock [all_clocks]
++read_corner_spefs $::env(PATHS_SPEF)
++
++# SLICER STEP AND THE NEW PATHS
++# Setup at slow and hold at fast with the extracted parasitics. In the base
++# the spare flop's D is tied, so it has no path.
++proc worst {args} {
++    set slack ""
++    foreach path [find_timing_paths {*}$args] {
++        set value [get_property $path slack]
++        if {$slack eq "" || $value < $slack} {
++            set slack $value
++        }
++    }
++    return [expr {$slack eq "" ? "none" : [format "%.3f ns" $slack]}]
++}
++set starts [get_cells {u_combine.sum_i* u_combine.sum_q* u_combine.b1_i* u_combine.b1_q* u_combine.share_*}]
++set ends [get_pins {u_combine.out_sym*/D u_combine.out_dec*/D u_combine.decision_last*/D \
++    u_combine.error_y_*/D u_combine.error_reference*/D}]
++set flop [get_pins spare_39_flop_0/D]
++set read_value [get_pins {u_regs.reg_rdata\[6\]$_DFFE_PN0P_/D}]
++if {[llength $starts] == 0 || [llength $ends] == 0 || [llength $read_value] != 1} {
++    error "slicer or read registers not found"
++}
++set report $::env(REPORTS_DIR)/eco_paths_$::env(PATHS_NAME).rpt
++set stream [open $report w]
++puts $stream "$::env(PATHS_NAME), worst slack"
++puts $stream "slicer step, setup at slow: [worst -from $starts -to $ends -path_delay max -scenes slow]"
++puts $stream "slicer step, hold at fast: [worst -from $starts -to $ends -path_delay min -scenes fast]"
++puts $stream "spare_39_flop_0/D, setup at slow: [worst -to $flop -path_delay max -scenes slow]"
++puts $stream "spare_39_flop_0/D, hold at fast: [worst -to $flop -path_delay min -scenes fast]"
++puts $stream "reg_rdata\[6\] register, setup at slow from clk_core registers: [worst -from [all_registers -clock_pins] -to $read_value -path_delay max -scenes slow]"
++puts $stream "reg_rdata\[6\] register, hold at fast: [worst -to $read_value -path_delay min -scenes fast]"
++puts $stream "whole block, setup at slow: [format %.3f [worst_slack -max -corner slow]] ns"
++close $stream
++puts [exec cat $report]
 --- a/flow/layout_image.py
 +++ b/flow/layout_image.py
 @@ -67,7 +67,7 @@

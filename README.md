@@ -307,9 +307,10 @@ SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`. Nothing else is fetched.
 | `make dfe9-checks` | four-state simulation, the reset cone and the formal proofs on the nine-lane RTL |
 | `make dfe9-image` | the derivative's routed pictures of both revisions for this README |
 | `make dfe9-eco-sources`, `make dfe9-eco-synth` | the copy of the derivative's sources with the CLIPPED change (`kowari_dfe9/eco/`) in `build/kowari_dfe9_eco`, and its new RTL synthesized there as the reference netlist |
-| `make dfe9-eco-gds-a`, `make dfe9-eco-check-a` | the metal-only ECO of a revision on the derivative's final database (its spare cells connected as `kowari_dfe9/eco/clipped_a.tcl` says), with the final report and GDS, then `signoff run signoff/kowari_dfe9_eco.toml --record`, its final checks and its views |
+| `make dfe9-eco-gds-a`, `make dfe9-eco-check-a` | the metal-only ECO of a revision on the derivative's final database (its spare cells connected as `kowari_dfe9/eco/clipped_a.tcl` says), with the final report and GDS, then `signoff run signoff/kowari_dfe9_eco.toml --record`, its final checks, its views, the CLIPPED runs on its final netlist and `make dfe9-eco-paths-a` |
 | `make dfe9-eco-signoff` | both revisions' ECOs, their sign-off, checks and views, and the comparison of the revisions, after `make dfe9-signoff` |
 | `make dfe9-eco-screen-a` | a revision's patch list (or `ECO_LIST=file`) judged on the global routes alone: each touched net's route per layer and the antenna check on the global routes, in about three minutes |
+| `make dfe9-eco-paths-a` | the slicer step and the new paths at slow and fast, with extracted parasitics, on the base's and the ECO's final databases |
 | `make dfe9-eco-image` | the ECO'd revisions' routed pictures with the used spare cells marked, for this README |
 
 `make signoff` exits with an error when a flow step, one of the project's own
