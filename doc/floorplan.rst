@@ -692,3 +692,48 @@ placement and in the final checks. With cluster 40 removed
 (``CHECK_REMOVE_CLUSTER=40``) it fails on tile spine_3_0 (120.8 um against
 120). The floorplan check gives the spare area on its own line, with the
 utilization without them.
+
+Metal-only change
+-----------------
+
+The first late change, STATUS bit 6 (CLIPPED), is made on each revision's
+signed-off final database with spare cells alone. A hand-written patch list
+for each revision (``kowari_dfe9/eco/clipped_a.tcl`` and ``clipped_b.tcl``)
+holds three kinds of edit: a spare output drives a new net, a spare input
+leaves its cluster's tie net for a design net or a new net, and a design
+input moves onto a new net. Design nets are named by the output pin that
+drives them, because buffering renames nets from one build to the next.
+
+``flow/eco_metal.tcl`` in the ECO copy checks every edit before it makes
+any, makes them, destroys the wires of every touched net (the spares' tie
+nets included) and routes those nets again, first globally and then in
+detail. It writes ``6_1_fill.odb``, and the flow's final report and GDS
+follow. No fill step runs: the block carries no metal fill, and its filler
+and decap cells stay where the base put them. The stage stops when a cell
+was added, moved or changed, when detailed routing leaves a violation, when
+the edits add slew, load or fanout violations on the global routes, or when
+any net breaks the antenna rule. It reports the slicer step at slow on the
+global routes before and after the edits, each touched net's slack, slew
+and load, its wire per layer, and how many untouched nets the router moved.
+
+A diode would be a new cell, and the global router inserts jumpers only
+while no net holds a detailed wire, so an antenna violation must be avoided
+in the patch list. The risk is a long new net that runs on Metal3 or Metal4
+into a gate and reaches its driver only through a higher layer. ``make
+dfe9-eco-screen-a`` (or ``-b``, with ``ECO_LIST`` for another list) runs the
+stage to the global routes only, in a folder of its own, and gives each
+touched net's route per layer and the antenna check on the global routes.
+It takes about three minutes against twenty for the whole stage, so lists
+are judged there first, but it does not see every violation that detailed
+routing makes (run 35). ``make dfe9-eco-paths-a`` reports the slicer step
+and the new paths at slow and fast with extracted parasitics on the base and
+on the ECO.
+
+Both lists take the clip condition and the sticky flop from cluster 39,
+beside the slicer's fit tests, and the step from cluster 55, beside its
+driver, since the slicer step is the block's tightest one-cycle path. The
+clear, hold and read gates stand near the register port's decode, in
+cluster 47 in revision A. In revision B the reference_ready net runs from
+its register beside cluster 47 down to the lower notch floor, across the
+ends of the long nets into that cluster, so the clear and hold gates move to
+cluster 60, 100 um south, and only the read mux stays in cluster 47.

@@ -26,11 +26,11 @@ eco_output spare_39_buf_4/X eco_clipped
 eco_input spare_39_buf_4/A spare_39_flop_0/Q
 
 # CLEAR
-# Cluster 23 buffers the sample-domain reset event beside its flop. The
-# clear and hold gates sit in cluster 60, south of the reference registers,
-# which this revision's lower notch floor brings down beside cluster 47:
-# with the whole patch in cluster 47 the router moved reference_ready past
-# the antenna limit (run 34).
+# Cluster 23 buffers the sample-domain reset event beside its flop. In this
+# revision reference_ready runs from its register beside cluster 47 down to
+# the lower notch floor, across the ends of the long nets into that cluster.
+# With the whole patch there, the router moved it past the antenna limit
+# (run 34), so the clear and hold gates sit in cluster 60, 100 um south.
 eco_output spare_23_buf_4/X eco_clipped_smp_reset
 eco_input spare_23_buf_4/A {u_sequencer.smp_reset_event$_DFF_PN0_/Q}
 eco_output spare_60_nor2_0/Y eco_clipped_clear
