@@ -83,17 +83,31 @@ kowari_dfe9-base-b,setup_slack_ns,0.287164
 kowari_dfe9-base-b,synth_cells,131982
 kowari_dfe9-base-b,timed_endpoints,30262
 kowari_dfe9-base-b,wire_length_um,3.32768e+06
+kowari_dfe9-eco-a,bench_cycles_per_symbol,8
+kowari_dfe9-eco-a,cell_area_um2,1.26192e+06
+kowari_dfe9-eco-a,core_area_um2,3.76038e+06
+kowari_dfe9-eco-a,die_area_um2,3.84214e+06
+kowari_dfe9-eco-a,excepted_endpoints,2282
+kowari_dfe9-eco-a,exceptions,10
+kowari_dfe9-eco-a,hold_slack_ns,0.032401
+kowari_dfe9-eco-a,max_delays_ns,7
+kowari_dfe9-eco-a,period_ns,7.2727
+kowari_dfe9-eco-a,power_mw,204.489
+kowari_dfe9-eco-a,setup_slack_ns,0.340521
+kowari_dfe9-eco-a,synth_cells,133941
+kowari_dfe9-eco-a,timed_endpoints,30267
+kowari_dfe9-eco-a,wire_length_um,3.32886e+06
 kowari_dfe9-eco-b,bench_cycles_per_symbol,8
 kowari_dfe9-eco-b,cell_area_um2,1.26163e+06
 kowari_dfe9-eco-b,core_area_um2,3.76038e+06
 kowari_dfe9-eco-b,die_area_um2,3.84214e+06
 kowari_dfe9-eco-b,excepted_endpoints,2280
 kowari_dfe9-eco-b,exceptions,10
-kowari_dfe9-eco-b,hold_slack_ns,0.027911
+kowari_dfe9-eco-b,hold_slack_ns,0.027921
 kowari_dfe9-eco-b,max_delays_ns,7
 kowari_dfe9-eco-b,period_ns,7.2727
-kowari_dfe9-eco-b,power_mw,204.481
-kowari_dfe9-eco-b,setup_slack_ns,0.242548
+kowari_dfe9-eco-b,power_mw,204.479
+kowari_dfe9-eco-b,setup_slack_ns,0.242493
 kowari_dfe9-eco-b,synth_cells,133941
 kowari_dfe9-eco-b,timed_endpoints,30266
-kowari_dfe9-eco-b,wire_length_um,3.33293e+06
+kowari_dfe9-eco-b,wire_length_um,3.33263e+06
