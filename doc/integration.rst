@@ -268,8 +268,8 @@ SRAMs                    ring 256x32, six banks    ring and nine banks, all
                          512x32                    256x32
 die bounding box         1,794.72 x 1,810.62       1,989.12 x 1,931.58
 lane clock gates         6                         9
-scan chains              6 of 879 or 880, 1 of 73  6 of 1,112 or 1,113, 1 of 73
-power at the workload    about 140 mW              199.2 mW (revision A)
+scan chains              6 of 879 or 880, 1 of 73  6 of 1,143 or 1,144, 1 of 73
+power at the workload    about 140 mW              204.5 mW (revision A)
 ======================== ========================= ============================
 
 The ports, their names and order, the clocks' pins, the modes, the register
@@ -278,6 +278,16 @@ derivative's metal-only change adds STATUS bit 6, CLIPPED (Interface,
 Registers). It is sticky, cleared by writing 1 and by either reset, and
 reads 0 in the base and in the released block. Software that writes 0xFFFF
 to STATUS to clear every sticky bit also clears it.
+
+Release 1.3 hands over the ECO'd databases of both revisions, with their
+views in ``build/kowari_dfe9_eco/build/flow/REV/views/`` (``make
+dfe9-eco-signoff``). The change is in metal only: cells, pins, outline and
+SRAM places are the base's, so the LEF abstract and the pin order are
+unchanged. The Liberty view changes at the register port: the setup arcs
+of reg_addr, reg_we and reg_wdata grow by up to 1.21 ns at slow (revision
+A), since they now reach the new clear and read gates. Elsewhere the
+rerouted wires move arcs by at most 84 ps (scan_in[5]) and the outputs by
+at most 16 ps (run 35).
 
 Outline
 -------

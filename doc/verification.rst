@@ -810,6 +810,7 @@ ECO, resynthesized                  all three pass
 no ECO, synthesized                 each fails on its first read of 0x0040, at
                                     the records of the RTL (534, 440 and 440)
 no ECO, revision A's final          the same
+ECO, revision A's and B's final     all three pass (runs 35 and 36)
 =================================== ===========================================
 
 The build takes about 5 to 10 minutes on four threads and the three runs

@@ -79,6 +79,14 @@ run what                           stage      WNS (ns) TNS (ns) hold (ns) overfl
 33  dfe9 base with spares, B       sign-off   +0.287   0        +0.028    0        0      1,261,629
 34  CLIPPED metal ECO, A           det. route not read not read not read  not run  ant. 1 not recorded
 34  CLIPPED metal ECO, B           sign-off   see rec. 0        see rec.  not run  see rec 1,261,629
+35  ECO B, clusters 60             det. route not read not read not read  0        ant. 1 not recorded
+35  ECO B, read mux in 23          det. route not read not read not read  0        ant. 1 not recorded
+35  CLIPPED metal ECO, A           sign-off   +0.340   0        +0.032    0        0      1,261,917
+35  CLIPPED metal ECO, B           sign-off   +0.242   0        +0.028    0        0      1,261,629
+36  release 1.3, base A            sign-off   +0.341   0        +0.032    0        0      1,261,917
+36  release 1.3, base B            sign-off   +0.287   0        +0.028    0        0      1,261,629
+36  release 1.3, ECO A             sign-off   +0.340   0        +0.032    0        0      1,261,917
+36  release 1.3, ECO B             sign-off   +0.242   0        +0.028    0        0      1,261,629
 === ============================== ========== ======== ======== ========= ======== ====== ============
 
 DRC is the detailed router's own count; it is not counted before detailed
@@ -134,3 +142,8 @@ both SIGNOFF PASS, from one build copy of d05bed5.
 Run 34's rows are the first metal-only ECO on run 33's bases: revision A's
 stage stopped on an antenna violation of a new net, and revision B's sign-off
 failed on antenna (runs/34).
+Run 35's rows are the ECO's stage with the whole block's antenna check: two
+lists for revision B that stopped on an antenna violation of a new net, and
+both revisions' sign-off on run 33's bases (runs/35).
+Run 36's rows are release 1.3 from one clean checkout: both bases and both
+ECO'd revisions (runs/36).

@@ -24,7 +24,9 @@ each and signoff/pending empty, and the project's own checks pass. Run 19
 repeated it on a second clean checkout of the same commit, for the release
 bars and the SRAM pin slews (runs/19). Run 32, on a clean checkout of
 882acb7, gave the same recorded figures and ECO rounds in every digit, and
-the release bars passed again (runs/32).
+the release bars passed again (runs/32). Release 1.3 changes only the
+nine-lane derivative: spare cells in its base and STATUS bit 6 added in
+metal only (runs/36).
 
 | target | specification | revision A | revision B | run, commit |
 |---|---|---|---|---|
@@ -63,6 +65,10 @@ made in earlier working copies and are not carried with this repository.
 | 1.0 | a8ff20a (documents 9d6c213) | 15 | SIGNOFF PASS (30 checks with the lock) | SIGNOFF OPEN: setup -0.2429 ns, 2 SRAM pin slews; not signed off |
 | 1.1 | 2ee94ec (records from 7fd8b5c on) | 18, 19 | SIGNOFF PASS (30 checks; release bars 31) | SIGNOFF PASS (30 checks; release bars 31) |
 | 1.2 | 882acb7 (records after it) | 32 | SIGNOFF PASS (30 checks; release bars 31), and kowari_dfe9 the same | SIGNOFF PASS (30 checks; release bars 31), and kowari_dfe9 the same |
+| 1.3 | 6a2f795 (bases built from 08d6b08, whose base sources are the same; records after it) | 36 | kowari_dfe9 base and ECO'd with STATUS bit 6: SIGNOFF PASS (30 checks; release bars 31 each); the released block unchanged (`release/check.sh`) | the same |
+
+Release 1.3 did not run `make signoff` again: the released block's files are
+release 1.1's, which `release/check.sh` confirmed on run 36's checkout.
 
 The lane count chosen at the first synthesis is six (runs/01), so the core
 clock is 117.5 MHz and a symbol takes 12 cycles, as the requirements allow for
@@ -129,8 +135,10 @@ cells with the spares fill 50% of the free area, and revision B's strip is
 94 rows deep. Run 33 built both revisions from synthesis in one build copy of
 d05bed5 and signed them off as `kowari_dfe9-base-a` and `kowari_dfe9-base-b`,
 with the project's checks, the views and the revision comparison. Every
-figure here comes from run 33; the last column gives what the spares and the
-new outline cost against release 1.2 (run 32), revision A, then B.
+figure here comes from run 33; run 36, release 1.3 from a clean checkout,
+rebuilt both bases byte for byte and gave the same recorded figures. The
+last column gives what the spares and the new outline cost against release
+1.2 (run 32), revision A, then B.
 
 <img src="runs/images/routed_dfe9_base_a.png" width="320" alt="Routed kowari_dfe9 base, revision A, run 33"> <img src="runs/images/routed_dfe9_base_b.png" width="320" alt="Routed kowari_dfe9 base, revision B, run 33">
 
@@ -161,32 +169,55 @@ clock power, and the larger outline and the spares' tie and chain nets take
 because the register port's reg_rdata[4] is clocked 0.38 ns after the mean,
 within the 0.5 ns limit.
 
-### Metal-only change: STATUS bit 6 (run 34, not signed off)
+### Metal-only change: STATUS bit 6 (release 1.3, run 36)
 
 STATUS bit 6, CLIPPED (doc/interface.rst), is the first late change, made on
-the signed-off base with spare cells alone. Its RTL is
-`kowari_dfe9/eco/rtl.patch`, its sign-off configuration
-`signoff/kowari_dfe9_eco.toml` (names `kowari_dfe9-eco-a` and `-b`, the same
-limits, a [frozen] table against the base with base_layers, pins and outline
-kept), and `make dfe9-eco-signoff` builds and signs off both revisions from
-the base's final databases. The new tests are three cases of their own
-(tests/cases/kowari_dfe9_clipped). The command allows twelve bench runs and
-the locked runs fill them, so the three run as an extra bench in coverage and
-mutants, and `kowari_dfe9/eco/clip_netlist.sh` runs them on a netlist in
-place of the command's gate simulation. On the new RTL the twelve locked runs
-pass, with 100% of lines, 99.7% of branches, 30 of 30 mutants and 20 of 20
-in control, and the three new runs pass on the RTL, on the resynthesized
-netlist and on revision A's first ECO netlist; each fails on the base.
+each revision's signed-off base with spare cells alone (doc/floorplan.rst,
+Metal-only change). Its RTL is `kowari_dfe9/eco/rtl.patch`, its patch lists
+`kowari_dfe9/eco/clipped_a.tcl` and `clipped_b.tcl`, and its sign-off
+configuration `signoff/kowari_dfe9_eco.toml` (names `kowari_dfe9-eco-a` and
+`-b`, the same limits, a [frozen] table against the base with base_layers,
+pins and outline kept). `make dfe9-eco-signoff` builds and signs off both
+revisions from the base's final databases. The new tests are three cases of
+their own (tests/cases/kowari_dfe9_clipped). The command allows twelve bench
+runs and the locked runs fill them, so the three run as an extra bench in
+coverage and mutants, and `kowari_dfe9/eco/clip_netlist.sh` runs them on a
+netlist in place of the command's gate simulation.
 
-In run 34 revision B's ECO ran in 20 minutes. Its sign-off passes frozen,
-equiv, rtl, slack (setup +0.2425 ns, 0.045 ns below the base, hold +0.0279
-ns), electrical, gate simulation, LVS and routing, but fails on antenna: the
-router re-routed a neighbouring net (reference_ready), which now breaks the
-cumulative ratio at a scan input (354.9 against 200): SIGNOFF FAIL, 29
-passed, DRC among them. Revision
-A's ECO stopped on its own antenna check, on the reset event's new net of
-about 1 mm. Neither ECO'd revision is signed off, and release 1.3 is not
-made (runs/34).
+Run 34's first try failed on antennas, and run 35 found why: the stage
+checked only the nets it touched, while the router had moved a neighbour,
+and jumper insertion does nothing on a block whose other nets hold detailed
+wires. The stage now checks every net, and the lists keep long new nets off
+the gates that would see them alone (runs/35). The figures below come from
+run 36, release 1.3 from one clean checkout of 6a2f795, whose databases are
+run 35's byte for byte. The sign-off row is run 35's `--record` run, with
+the kit's extra DRC rules, and run 36 signed them off with the release bars.
+The last column gives the change against the base of the same run, revision
+A, then B. The used spare cells are marked in magenta.
+
+<img src="runs/images/routed_dfe9_eco_a.png" width="320" alt="Routed kowari_dfe9 after the metal-only change, revision A, run 36"> <img src="runs/images/routed_dfe9_eco_b.png" width="320" alt="Routed kowari_dfe9 after the metal-only change, revision B, run 36">
+
+| figure | revision A | revision B | against the base |
+|---|---|---|---|
+| sign-off (run 35) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | the same |
+| release bars (`signoff run --release`) | SIGNOFF PASS, 31 checks, 16 of 16 recorded figures equal | SIGNOFF PASS, 31 checks, 16 of 16 | the base the same |
+| frozen against the base | base layers, pins and outline unchanged; 0 cells added, removed, resized or moved; 52 nets routed again, 6 of them untouched neighbours | the same; 46 nets, 7 untouched | new |
+| equivalence with the resynthesized RTL, RTL against the final netlist | pass; 26 of 23,421 points rest on random cycles | the same | 3 points more, the new flop's |
+| setup at slow (func) | +0.3405 ns | +0.2425 ns | -0.0001 / -0.0447 ns |
+| slicer step, setup at slow | +0.474 ns | +0.242 ns | -0.069 / -0.219 ns |
+| sticky flop's D, setup at slow and hold at fast | +1.036 / +0.583 ns | +0.896 / +0.540 ns | new |
+| reg_rdata[6] from the registers, setup at slow | +2.693 ns | +3.225 ns | -1.203 / -1.193 ns |
+| hold at fast | +0.0324 ns | +0.0279 ns | the same |
+| shift mode, setup and hold | +1.652 / +0.0324 ns (reg_addr to reg_rdata[6]) | +2.035 / +0.0279 ns | -0.819 / -0.603 ns setup |
+| spare cells used | 14, in clusters 39, 55, 47 and 59 | 13, in clusters 39, 55, 60, 47 and 23 | of 1,748 |
+| longest new nets | the sticky bit and the hold path, about 1.4 mm each, mostly on Metal4 | the same, 1.4 and 1.3 mm | |
+| wire | 3,328,860 um | 3,332,630 um | +5,390 / +4,950 um |
+| antennas, DRC, LVS | pass | pass | the same |
+| power at the workload | 204.5 mW, clock 48.5 mW | 204.5 mW, clock 48.4 mW | +0.01 mW |
+| static IR drop, VDD and VSS | 0.112% and 0.144% | 0.135% and 0.484% | the same |
+| CLIPPED runs on the final netlist | 3 of 3 pass | 3 of 3 pass | each fails on the base |
+| scan, four-state, floorplan, spares, views | pass; 19 view items read back | pass; 19 items | the same |
+| ECO stage, four threads | 19 min (12 min 39 s of detailed routing), then 6 min of final report and GDS | 19 min (12 min 39 s), then 5 min | |
 
 ## Status
 
@@ -242,14 +273,22 @@ made (runs/34).
     and none of them has crashed since;
   - the IR figure is static, with ideal supplies at the TopMetal1 pins.
 - Spare cells and the metal-only change: the derivative's base with 92
-  spare clusters is signed off in both revisions (run 33, d05bed5). The
-  metal-only change of STATUS bit 6 is scripted, but neither ECO'd revision
-  is signed off (run 34): revision A's ECO fails its antenna check on a new
-  net of about 1 mm, and revision B's fails sign-off's antenna check on a
-  neighbouring net that the router moved. Release 1.3 is not made. The
-  derivative's final report and its reports on routed databases now read the
-  flow constraints once; the released block's scripts stay as released, so
-  that weakness stays listed there.
+  spare clusters and both ECO'd revisions with STATUS bit 6 are signed off
+  with the same locked limits (release 1.3, run 36). The derivative's final
+  report and its reports on routed databases read the flow constraints
+  once; the released block's scripts stay as released, so that weakness
+  stays listed there. Known weaknesses of the change:
+  - the stage cannot repair an antenna violation, since jumper insertion
+    needs a block without detailed wires and a diode is a new cell; the
+    patch list must avoid it, and the screen on the global routes missed
+    one case that detailed routing made (runs/35);
+  - revision A keeps the reset event's select within the antenna limit by
+    the gate area of a spare NAND2 input that drives nothing;
+  - the tap on the fit tests costs revision B's slicer step 0.219 ns, which
+    makes it the block's worst path (+0.242 ns);
+  - the spare clusters hold no antenna diode;
+  - the CLIPPED runs are an extra bench, so the command's bench check and
+    gate simulation leave them out, and `clip_netlist.sh` stands in.
 - Build the views with `make views REV=a` and `make views REV=b` after
   `make signoff` (or after the revision's `make gds`).
 - `make signoff` runs both revisions side by side on seven threads each; on
