@@ -116,4 +116,4 @@ byte for byte. Not checked: whether the three CLIPPED runs would also pass
 in the command's own gate simulation, which takes at most twelve runs.
 
 ``make ci`` (``.ci/run``) passed on a clean clone of 6a2f795 with an empty
-HOME, in 10 minutes beside the release runs.
+HOME, in 14 minutes beside the release runs.
