@@ -302,21 +302,30 @@ clean:
 # SIGN-OFF
 # Both revisions from a clean checkout. Revision A is placed first, since
 # revision B starts from its scan netlist. The two revisions are then built to
-# GDS side by side, on seven threads each, and signed off side by side. Each
-# revision gets the whole sign-off, the project's own checks on its final
-# netlist and database (scan shift through every chain, four-state reset, the
-# floorplan targets) and its views; then revision B is held to revision A.
-# Every check runs, and the target fails at the end if any check failed.
+# GDS side by side, on seven threads each. Each revision gets the whole
+# sign-off, the project's own checks on its final netlist and database (scan
+# shift through every chain, four-state reset, the floorplan targets) and its
+# views; then revision B is held to revision A. Revision A's checks run while
+# revision B is still routed, and revision B's after them. Every check runs,
+# and the target fails at the end if any check failed.
 SIGNOFF_CORES = 7
+
+# A sign-off run peaks at about 21 GB, so every run in this build takes one
+# lock and never runs beside another, the derivative's included.
+SIGNOFF_RUN = flock build/signoff.lock signoff run
 
 .PHONY: signoff signoff-revision final-checks
 signoff:
 	$(MAKE) --no-print-directory REV=a NUM_CORES=$(SIGNOFF_CORES) $(SCAN_NETLIST)
-	$(MAKE) --no-print-directory -j2 signoff-gds-a signoff-gds-b
 	status=0; \
-	$(MAKE) --no-print-directory -k -j2 signoff-check-a signoff-check-b || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-first-a signoff-gds-b || status=1; \
+	$(MAKE) --no-print-directory signoff-check-b || status=1; \
 	$(MAKE) --no-print-directory compare-revisions || status=1; \
 	exit $$status
+
+signoff-first-%:
+	$(MAKE) --no-print-directory signoff-gds-$*
+	$(MAKE) --no-print-directory signoff-check-$*
 
 signoff-gds-%:
 	$(MAKE) --no-print-directory REV=$* NUM_CORES=$(SIGNOFF_CORES) build/flow/$*/results/6_final.gds
@@ -326,7 +335,7 @@ signoff-check-%:
 
 signoff-revision: $(RESULTS)/6_final.gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D rev=$(REV) --record --out build/signoff/kowari_dfe-$(REV) || status=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) -D rev=$(REV) --record --out build/signoff/kowari_dfe-$(REV) || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
@@ -435,33 +444,43 @@ dfe9-ci: dfe9-sources
 # The derivative from a clean checkout, both revisions. Revision A is placed
 # first, since revision B starts from its scan netlist. Both are then built to
 # GDS side by side in the derivative's build copy, revision A on eight threads
-# and revision B on six, the counts of runs 29 and 30, and signed off side by
-# side with their figures recorded under their own names. Each gets the
-# project's checks on its final database and its views, and revision B is
-# held to revision A. Every check runs, and the target fails at the end if
-# any check failed.
+# and revision B on six. Revision A is signed off while revision B is still
+# routed, and revision B after it, each with its figures recorded under its
+# own name, so no two sign-off runs overlap. Each gets the project's checks
+# on its final database, the CLIPPED runs on its final netlist and its views,
+# and revision B is held to revision A. Every check runs, and the target fails
+# at the end if any check failed.
 DFE9_CORES_a = 8
 DFE9_CORES_b = 6
 
 dfe9-signoff: dfe9-sources
 	$(DFE9_MAKE) REV=a NUM_CORES=$(DFE9_CORES_a) build/flow/a/results/3_scan.v
-	$(MAKE) --no-print-directory -j2 dfe9-gds-a dfe9-gds-b
 	status=0; \
-	$(MAKE) --no-print-directory -k -j2 dfe9-check-a dfe9-check-b || status=1; \
+	$(MAKE) --no-print-directory -k -j2 dfe9-first-a dfe9-gds-b || status=1; \
+	$(MAKE) --no-print-directory dfe9-check-b || status=1; \
 	$(DFE9_MAKE) compare-revisions || status=1; \
 	$(MAKE) --no-print-directory dfe9-checks || status=1; \
 	exit $$status
+
+dfe9-first-%:
+	$(MAKE) --no-print-directory dfe9-gds-$*
+	$(MAKE) --no-print-directory dfe9-check-$*
 
 dfe9-gds-%:
 	$(DFE9_MAKE) REV=$* NUM_CORES=$(DFE9_CORES_$*) build/flow/$*/results/6_final.gds
 
 dfe9-check-%:
 	status=0; \
-	signoff run $(DFE9_CONFIG) -D rev=$* --record --out build/signoff/kowari_dfe9-base-$* || status=1; \
+	$(SIGNOFF_RUN) $(DFE9_CONFIG) -D rev=$* --record --out build/signoff/kowari_dfe9-$* || status=1; \
 	$(DFE9_MAKE) REV=$* final-checks || status=1; \
+	$(MAKE) --no-print-directory dfe9-clip-$* || status=1; \
 	$(DFE9_MAKE) REV=$* views || status=1; \
 	$(DFE9_MAKE) REV=$* check-views || status=1; \
 	exit $$status
+
+# CLIPPED runs on a revision's final netlist
+dfe9-clip-%:
+	WORK=$(DFE9)/build/checks/clip_$* kowari_dfe9/clip_netlist.sh $(DFE9)/build/flow/$*/results/6_final.v
 
 # The routed pictures of both revisions, reduced to 800 x 900 pixels in 32
 # colours
@@ -484,79 +503,3 @@ dfe9-checks: dfe9-sources
 			sby -f $$proof.sby -d ../../build/formal/$${proof}_$$task $$task || exit 1; \
 		done; \
 	done
-
-
-# METAL-ONLY ECO OF THE DERIVATIVE
-# STATUS bit 6 (CLIPPED) is added to the derivative with spare cells only. The
-# ECO copy holds the derivative's sources as built, with the patches in
-# kowari_dfe9/eco/ applied and the revisions' patch lists beside its flow
-# scripts. Its flow reads each revision's final database from the derivative's
-# build, which must exist (make dfe9-signoff) and is never written, and the
-# new RTL is synthesized there as the reference netlist for equivalence.
-DFE9_ECO = build/kowari_dfe9_eco
-DFE9_ECO_PATCHES = $(sort $(wildcard kowari_dfe9/eco/*.patch))
-DFE9_ECO_LISTS = $(sort $(wildcard kowari_dfe9/eco/clipped_*.tcl))
-DFE9_ECO_CONFIG = signoff/kowari_dfe9_eco.toml
-DFE9_ECO_MAKE = $(MAKE) --no-print-directory -C $(DFE9_ECO)
-
-.PHONY: dfe9-eco-sources dfe9-eco-synth dfe9-eco-signoff dfe9-eco-image
-dfe9-eco-sources:
-	test -f $(DFE9)/Makefile
-	rm -rf $(DFE9_ECO).new
-	mkdir -p $(DFE9_ECO).new
-	rsync -r --exclude /build $(DFE9)/ $(DFE9_ECO).new/
-	for patch in $(DFE9_ECO_PATCHES); do patch -s -p1 -d $(DFE9_ECO).new < $$patch || exit 1; done
-	cp $(DFE9_ECO_LISTS) $(DFE9_ECO).new/flow/
-	mkdir -p $(DFE9_ECO)
-	rsync -rc --delete --exclude /build $(DFE9_ECO).new/ $(DFE9_ECO)/
-	rm -rf $(DFE9_ECO).new
-
-dfe9-eco-synth: dfe9-eco-sources
-	$(DFE9_ECO_MAKE) synth
-
-dfe9-eco-gds-%: dfe9-eco-sources
-	$(DFE9_ECO_MAKE) REV=$* ECO_BASE=$(abspath $(DFE9))/build/flow/$*/results build/flow/$*/results/6_final.gds
-
-dfe9-eco-check-%: dfe9-eco-synth
-	status=0; \
-	signoff run $(DFE9_ECO_CONFIG) -D rev=$* --record --out build/signoff/kowari_dfe9-eco-$* || status=1; \
-	$(DFE9_ECO_MAKE) REV=$* final-checks || status=1; \
-	$(DFE9_ECO_MAKE) REV=$* views || status=1; \
-	$(DFE9_ECO_MAKE) REV=$* check-views || status=1; \
-	$(MAKE) --no-print-directory dfe9-eco-clip-$* || status=1; \
-	$(MAKE) --no-print-directory dfe9-eco-paths-$* || status=1; \
-	exit $$status
-
-# CLIPPED runs on a netlist
-dfe9-eco-clip-%: dfe9-eco-sources
-	WORK=$(DFE9_ECO)/build/checks/clip_$* kowari_dfe9/eco/clip_netlist.sh $(DFE9_ECO)/build/flow/$*/results/6_final.v
-
-dfe9-eco-clip-synth: dfe9-eco-synth
-	WORK=$(DFE9_ECO)/build/checks/clip_synth kowari_dfe9/eco/clip_netlist.sh $(DFE9_ECO)/build/flow/synth/results/1_2_yosys.v
-
-# A revision's patch list, or another given as ECO_LIST, judged on the
-# global routes before the stage routes it in detail
-dfe9-eco-screen-%: dfe9-eco-sources
-	$(DFE9_ECO_MAKE) REV=$* ECO_BASE=$(abspath $(DFE9))/build/flow/$*/results screen
-
-# The slicer step and the new paths before and after a revision's ECO
-dfe9-eco-paths-%: dfe9-eco-sources
-	$(DFE9_ECO_MAKE) REV=$* ECO_BASE=$(abspath $(DFE9))/build/flow/$*/results report-eco-paths
-
-# The ECO'd revisions' routed pictures with the used spare cells marked, in
-# the size and colours of the derivative's pictures
-dfe9-eco-image: dfe9-eco-image-a dfe9-eco-image-b
-
-dfe9-eco-image-%: dfe9-eco-sources
-	$(DFE9_ECO_MAKE) REV=$* image-eco
-	convert $(DFE9_ECO)/build/flow/$*/routed_eco.png -filter point -resize 800x900 -colors 32 \
-		PNG8:runs/images/routed_dfe9_eco_$*.png
-
-# Both revisions' ECOs side by side, on four threads each, then their
-# sign-off, checks and views, and revision B held to revision A
-dfe9-eco-signoff: dfe9-eco-synth
-	$(MAKE) --no-print-directory -j2 dfe9-eco-gds-a dfe9-eco-gds-b
-	status=0; \
-	$(MAKE) --no-print-directory -k -j2 dfe9-eco-check-a dfe9-eco-check-b || status=1; \
-	$(DFE9_ECO_MAKE) compare-revisions || status=1; \
-	exit $$status

@@ -115,7 +115,8 @@ set_max_delay 7.0 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # CROSSINGS
-set core_sync_stages [get_pins {u_ring_rd.u_write_gray_sync.stage1_q*/D u_ring_rd.u_overflow_sync.stage1_q*/D}]
+set core_sync_stages [get_pins {u_ring_rd.u_write_gray_sync.stage1_q*/D u_ring_rd.u_overflow_sync.stage1_q*/D
+    u_ring_rd.u_write_armed_sync.stage1_q*/D}]
 set sample_sync_stages [get_pins {u_ring_wr.u_read_gray_sync.stage1_q*/D u_ring_wr.u_armed_sync.stage1_q*/D}]
 
 # Gray pointers and level flags enter the other domain through two-flop

@@ -46,7 +46,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/kowari_dfe9"
+      "tests/cases/kowari_dfe9",
+      "tests/cases/kowari_dfe9_clipped"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -5,6 +5,8 @@ module dfe_ring_rd (
     input      [8:0]  write_gray_async,
     input             overflow_async,
     output            overflow,
+    input             write_armed_async,
+    output            write_armed,
     input             flush,
     output            ram_read_enable,
     output     [7:0]  ram_read_addr,
@@ -34,6 +36,13 @@ dfe_sync u_overflow_sync (
     .rst_n (rst_n),
     .d     (overflow_async),
     .q     (overflow)
+);
+
+dfe_sync u_write_armed_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (write_armed_async),
+    .q     (write_armed)
 );
 
 // SYNCHRONIZED WRITE POINTER IN BINARY

@@ -10,7 +10,8 @@ module dfe_ring_wr (
     output     [7:0]  ram_write_addr,
     output     [31:0] ram_write_data,
     output reg [8:0]  write_gray,
-    output reg        overflow
+    output reg        overflow,
+    output reg        write_armed
 );
 
 // SYNCHRONIZERS
@@ -74,6 +75,18 @@ always @(posedge clk or negedge rst_n) begin
         overflow <= 1'b0;
     end else if (smp_valid_q & ring_full) begin
         overflow <= 1'b1;
+    end
+end
+
+// ARMED ECHO
+// The core stays halted until it sees this low. It falls one edge after the last write that
+// the armed state allowed, so the core's flush has the final write pointer by then. Either
+// reset clears it, and an overflow comes 260 pairs after it rose, so it is never stale.
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        write_armed <= 1'b0;
+    end else begin
+        write_armed <= armed;
     end
 end
 

@@ -17,6 +17,7 @@ module dfe_sequencer #(
     input                      ring_head_valid,
     input      [31:0]          ring_head_data,
     input                      ring_overflow,
+    input                      ring_armed,        // the write side's armed state, synchronized back
     output                     ring_pop,
     output                     ring_flush,
     output reg                 armed,             // crosses to clk_smp, so it comes from a flop of its own
@@ -141,22 +142,19 @@ module dfe_sequencer #(
     reg [2:0]          activity_history;
     reg                ring_running_seen;
     reg                overflow_seen;
+    reg                arm_waiting;
 
     // HALT CAUSES
-    // The ring reset is sampled through a synchronizer whose reset value reads as "in reset",
-    // so that only a reset that starts while the core runs counts as a sample-domain reset.
-    wire ring_running;
-
-    dfe_sync u_ring_reset_sync (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .d     (ring_rst_n),
-        .q     (ring_running)
-    );
-
-    wire smp_reset_start = ring_running_seen & ~ring_running;
+    // ring_rst_n is already on this clock. ring_running_seen resets low, so that only a ring
+    // reset that starts while the core runs counts as a sample-domain reset.
+    wire smp_reset_start = ring_running_seen & ~ring_rst_n;
     wire overflow_start  = ring_overflow & ~overflow_seen;
-    wire halt_request    = ~ring_running | overflow_start;
+    wire halt_request    = ~ring_rst_n | overflow_start;
+    wire halt_event      = smp_reset_start | overflow_start;
+
+    // An ARM waits until the write side has been seen disarmed, because an armed level
+    // shorter than a clk_smp period could go unseen there. A new halt cause drops it.
+    wire arm_request = arm_pulse | arm_waiting;
 
     // INTAKE
     wire        header_take    = hdr_valid & hdr_ready;
@@ -199,7 +197,7 @@ module dfe_sequencer #(
         state_next = state;
         case (state)
             STATE_HALTED:
-                if (arm_pulse)
+                if (arm_request & ~ring_armed)
                     state_next = STATE_IDLE;
             STATE_IDLE:
                 if (header_take)
@@ -241,6 +239,7 @@ module dfe_sequencer #(
             ref_ready         <= 1'b0;
             ring_running_seen <= 1'b0;
             overflow_seen     <= 1'b0;
+            arm_waiting       <= 1'b0;
             overflow_event    <= 1'b0;
             smp_reset_event   <= 1'b0;
             burst_done        <= 1'b0;
@@ -254,8 +253,9 @@ module dfe_sequencer #(
             marked            <= marked_next;
             hdr_ready         <= (state_next == STATE_IDLE) & (marked_next == 32'd0);
             ref_ready         <= burst_next & (refs_next < refs_total) & ((refs_next < 13'd31) | ~holding_next);
-            ring_running_seen <= ring_running;
+            ring_running_seen <= ring_rst_n;
             overflow_seen     <= ring_overflow;
+            arm_waiting       <= arm_request & (state_next == STATE_HALTED) & ~halt_event;
             overflow_event    <= overflow_start;
             smp_reset_event   <= smp_reset_start;
             burst_done        <= tail_end & ~halt_request;

@@ -61,7 +61,8 @@ module kowari_dfe #(
     // that asserts on a clock edge, so that no reset changes such a request between edges.
     // The ring's write side clears at once: its words are discarded at every reset anyway.
     // The asynchronously asserted resets only close the handshake outputs and clear out_valid,
-    // so that the ports refuse every transfer from the moment rst_core_n falls.
+    // so that the ports refuse every transfer from the moment a reset falls. A sample-domain
+    // reset closes hdr_ready and ref_ready but not reg_ack.
     // The sequencer also samples the core reset (bank hold) and the ring reset (halt cause) as data.
     /* verilator lint_off SYNCASYNCNET */
     wire core_rst_n;
@@ -70,6 +71,7 @@ module kowari_dfe #(
     /* verilator lint_on SYNCASYNCNET */
     wire ring_smp_rst_n;
     wire port_rst_n;
+    wire ready_rst_n;
     wire output_rst_n;
 
     dfe_reset_sync #(
@@ -107,6 +109,15 @@ module kowari_dfe #(
         .rst_n_out (port_rst_n)
     );
 
+    // The sequencer halts on the third edge after a ring reset falls, and this releases no
+    // sooner than the second edge after it rises, so the readies stay closed until the halt.
+    dfe_reset_sync u_ready_reset (
+        .clk       (clk_core),
+        .rst_n_in  (ring_rst_n),
+        .scan_mode (1'b0),
+        .rst_n_out (ready_rst_n)
+    );
+
     dfe_reset_sync u_output_reset (
         .clk       (clk_core),
         .rst_n_in  (ring_rst_n),
@@ -125,6 +136,8 @@ module kowari_dfe #(
     wire [8:0]  ring_read_gray;
     wire        ring_overflow_smp;
     wire        ring_overflow;
+    wire        ring_armed_smp;
+    wire        ring_armed;
     wire        ring_head_valid;
     wire [31:0] ring_head_data;
     wire        ring_pop;
@@ -142,7 +155,8 @@ module kowari_dfe #(
         .ram_write_addr   (ring_write_addr),
         .ram_write_data   (ring_write_data),
         .write_gray       (ring_write_gray),
-        .overflow         (ring_overflow_smp)
+        .overflow         (ring_overflow_smp),
+        .write_armed      (ring_armed_smp)
     );
 
     dfe_sram_2p #(
@@ -160,19 +174,21 @@ module kowari_dfe #(
     );
 
     dfe_ring_rd u_ring_rd (
-        .clk              (clk_core),
-        .rst_n            (ring_core_rst_n),
-        .write_gray_async (ring_write_gray),
-        .overflow_async   (ring_overflow_smp),
-        .overflow         (ring_overflow),
-        .flush            (ring_flush),
-        .ram_read_enable  (ring_read_enable),
-        .ram_read_addr    (ring_read_addr),
-        .ram_read_data    (ring_read_data),
-        .head_valid       (ring_head_valid),
-        .head_data        (ring_head_data),
-        .pop              (ring_pop),
-        .read_gray        (ring_read_gray)
+        .clk               (clk_core),
+        .rst_n             (ring_core_rst_n),
+        .write_gray_async  (ring_write_gray),
+        .overflow_async    (ring_overflow_smp),
+        .overflow          (ring_overflow),
+        .write_armed_async (ring_armed_smp),
+        .write_armed       (ring_armed),
+        .flush             (ring_flush),
+        .ram_read_enable   (ring_read_enable),
+        .ram_read_addr     (ring_read_addr),
+        .ram_read_data     (ring_read_data),
+        .head_valid        (ring_head_valid),
+        .head_data         (ring_head_data),
+        .pop               (ring_pop),
+        .read_gray         (ring_read_gray)
     );
 
     // REGISTERS
@@ -263,15 +279,16 @@ module kowari_dfe #(
         .clk                 (clk_core),
         .rst_n               (core_rst_n),
         .ring_rst_n          (ring_core_rst_n),
-        .hdr_valid           (hdr_valid),
+        .hdr_valid           (hdr_valid & ready_rst_n),
         .hdr_remote          (hdr_remote),
         .hdr_ready           (header_ready),
-        .ref_valid           (ref_valid),
+        .ref_valid           (ref_valid & ready_rst_n),
         .ref_sym             (ref_sym),
         .ref_ready           (reference_ready),
         .ring_head_valid     (ring_head_valid),
         .ring_head_data      (ring_head_data),
         .ring_overflow       (ring_overflow),
+        .ring_armed          (ring_armed),
         .ring_pop            (ring_pop),
         .ring_flush          (ring_flush),
         .armed               (armed),
@@ -458,8 +475,8 @@ module kowari_dfe #(
     );
 
     // HANDSHAKE OUTPUTS
-    assign hdr_ready = header_ready & port_rst_n;
-    assign ref_ready = reference_ready & port_rst_n;
+    assign hdr_ready = header_ready & ready_rst_n;
+    assign ref_ready = reference_ready & ready_rst_n;
     assign reg_ack   = register_ack & port_rst_n;
 
     // SCAN

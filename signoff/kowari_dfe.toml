@@ -57,8 +57,8 @@ reason = "each reset enters every domain it reaches through a two-flop reset syn
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_wr.write_gray", "u_ring_wr.write_pointer[8]", "u_ring_rd.read_gray", "u_ring_wr.overflow", "u_sequencer.armed"]
-reason = "Gray pointers of the ring, the level overflow flag and the armed state cross through two-flop synchronizers; synthesis merges the write pointer's Gray and binary top bits, which are equal, into write_pointer[8]"
+from = ["u_ring_wr.write_gray", "u_ring_wr.write_pointer[8]", "u_ring_rd.read_gray", "u_ring_wr.overflow", "u_sequencer.armed", "u_ring_wr.write_armed"]
+reason = "Gray pointers of the ring, the level overflow flag, the armed state and its echo from the write side cross through two-flop synchronizers; synthesis merges the write pointer's Gray and binary top bits, which are equal, into write_pointer[8]"
 
 # STRUCTURE
 

@@ -1,5 +1,5 @@
 include = "signoff/kowari_dfe9.limits.toml"
-name = "kowari_dfe9-base-$rev"
+name = "kowari_dfe9-$rev"
 design = "kowari_dfe9/design.json"
 patience = 4
 
@@ -54,8 +54,8 @@ reason = "each reset enters every domain it reaches through a two-flop reset syn
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_wr.write_gray", "u_ring_wr.write_pointer[8]", "u_ring_rd.read_gray", "u_ring_wr.overflow", "u_sequencer.armed"]
-reason = "Gray pointers of the ring, the level overflow flag and the armed state cross through two-flop synchronizers; synthesis merges the write pointer's Gray and binary top bits, which are equal, into write_pointer[8]"
+from = ["u_ring_wr.write_gray", "u_ring_wr.write_pointer[8]", "u_ring_rd.read_gray", "u_ring_wr.overflow", "u_sequencer.armed", "u_ring_wr.write_armed"]
+reason = "Gray pointers of the ring, the level overflow flag, the armed state and its echo from the write side cross through two-flop synchronizers; synthesis merges the write pointer's Gray and binary top bits, which are equal, into write_pointer[8]"
 
 # STRUCTURE
 
@@ -71,3 +71,19 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted in the layout flow"
+
+# CLIPPED RUNS
+# The design file keeps the twelve locked runs, which are as many as the
+# sign-off command takes, so the three CLIPPED cases run here. They count for
+# coverage and mutants but not for the bench check or gate simulation, and
+# kowari_dfe9/clip_netlist.sh runs them on the netlists instead.
+
+[[extra_bench]]
+top = "kowari_dfe_tb"
+files = ["build/kowari_dfe9/tb/kowari_dfe_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+    "+test=clip_status +case_dir=tests/cases/kowari_dfe9_clipped",
+    "+test=clip_reset_core +case_dir=tests/cases/kowari_dfe9_clipped",
+    "+test=clip_reset_smp +case_dir=tests/cases/kowari_dfe9_clipped",
+]

@@ -10,7 +10,7 @@ fi
 WORK=${WORK:-build/checks/clip_netlist}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-BENCH=build/kowari_dfe9_eco/tb/kowari_dfe_tb.sv
+BENCH=build/kowari_dfe9/tb/kowari_dfe_tb.sv
 CASES=tests/cases/kowari_dfe9_clipped
 TESTS=(clip_status clip_reset_core clip_reset_smp)
 
