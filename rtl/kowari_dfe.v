@@ -111,6 +111,9 @@ module kowari_dfe #(
 
     // The sequencer halts on the third edge after a ring reset falls, and this releases no
     // sooner than the second edge after it rises, so the readies stay closed until the halt.
+    // The sequencer itself sees the open readies until then, and the halt discards whatever it
+    // takes in those edges. Gating its valids here would put an asynchronous reset in the
+    // cone of the bank requests.
     dfe_reset_sync u_ready_reset (
         .clk       (clk_core),
         .rst_n_in  (ring_rst_n),
@@ -279,10 +282,10 @@ module kowari_dfe #(
         .clk                 (clk_core),
         .rst_n               (core_rst_n),
         .ring_rst_n          (ring_core_rst_n),
-        .hdr_valid           (hdr_valid & ready_rst_n),
+        .hdr_valid           (hdr_valid),
         .hdr_remote          (hdr_remote),
         .hdr_ready           (header_ready),
-        .ref_valid           (ref_valid & ready_rst_n),
+        .ref_valid           (ref_valid),
         .ref_sym             (ref_sym),
         .ref_ready           (reference_ready),
         .ring_head_valid     (ring_head_valid),
