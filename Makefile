@@ -365,6 +365,7 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	scripts/four_state.sh rtl
 	scripts/reset_cone.sh
+	scripts/halt_crossings.sh
 
 # Revision B places revision A's scan netlist, so it starts once revision A's
 # chains are stitched.
@@ -434,10 +435,12 @@ check-released: model
 	release/check.sh
 	git diff --exit-code --stat -- tests/cases
 
-# The derivative's function checks, and its flow through detailed placement
-# held to its floorplan targets and the early sign-off
+# The derivative's function checks with the halt crossings at nine lanes, and
+# its flow through detailed placement held to its floorplan targets and the
+# early sign-off
 dfe9-ci: dfe9-sources
 	signoff run $(DFE9_CONFIG) --only lock,design,bench --out build/signoff/dfe9-ci
+	WORK=$(DFE9)/build/checks/halt_crossings scripts/halt_crossings.sh $(DFE9)/rtl 7.2727
 	$(DFE9_MAKE) REV=a ci-flow
 	signoff run $(DFE9_CONFIG) --early $(DFE9)/build/flow/a/results/3_5_place_dp.odb --out build/signoff/dfe9-early
 

@@ -153,8 +153,8 @@ event               at the ports
 =================== ==========================================================
 rst_core_n falls    hdr_ready, ref_ready, reg_ack and out_valid drop at once,
                     and the core logic enters reset on the second clk_core edge
-rst_smp_n falls     out_valid drops at once, and the block halts on the fifth
-                    clk_core edge
+rst_smp_n falls     hdr_ready, ref_ready and out_valid drop at once, and the
+                    block halts on the third clk_core edge
 core reset alone    registers to their reset values, ring emptied, halted with
                     STATUS.CORE_RESET, banks keep their contents
 sample reset alone  ring emptied, halted with STATUS.SMP_RESET, registers kept
@@ -163,7 +163,11 @@ sample reset alone  ring emptied, halted with STATUS.SMP_RESET, registers kept
 A core reset clears out_sym and out_dec. A slicer step under way when
 rst_smp_n falls may still change them without an out_valid pulse. The block
 leaves every reset, power-on included, halted. It then takes no header and no
-reference and drops every sample pair until software writes ARM.
+reference and drops every sample pair until software writes ARM. The block
+arms once the halt has reached the sample domain and its echo has come back,
+8 to 11 clk_core edges after the halt, so an ARM written sooner waits and
+then takes effect. The ring takes pairs from the fourth clk_smp edge after
+the block arms.
 
 Register port
 =============

@@ -145,8 +145,8 @@ bench's timing:
 - STATUS, BURST_COUNT and EMPTY_SLOTS are read only after ``WAIT_IDLE`` or
   while the block is halted.
 - After every ARM the script waits 40 clk_core cycles before it queues pairs.
-  The ring takes pairs only from the fourth clk_smp edge after the
-  acknowledge.
+  The ring takes pairs only from the fourth clk_smp edge after the block arms
+  (Interface, Outcomes where requests meet).
 - ``GAP`` records follow the ``HEADER`` of their burst, ahead of its pairs
   and references.
 - A header may be offered, that is queued ahead of INIT or ARM writes, and the
@@ -357,24 +357,14 @@ one is a single place in the code.
 - The update applied in slot m uses the regressors of slot m - 1, the ones
   that multiplied each tap when the error was formed, not the delay-line
   contents at slot m.
-- S is the sum of the two sample lane terms less the four symbol lane terms,
-  as the lane table gives. The sentence on S that names three and six lanes is
-  read as left over from nine lanes.
 - The slicer works on x + jq at unity 1024, before the shift and saturation
   that give y. At the origin every 8PSK test holds, so the decision is 4.
 - out_dec is the slicer's decision d[n] during the preamble as well, not the
   preamble symbol.
-- The first slot of a burst is live. Empty slots before symbol 0 would not
-  change any output, but they would count in EMPTY_SLOTS.
-- EMPTY_SLOTS counts the empty slots between the first slot and the last live
-  slot. The drain slot is not counted. BURST_COUNT counts the bursts that finish
-  their drain, so a burst cut by a halt is not counted.
-- ARM and INIT read 0. Bits outside a field read 0, and all six address bits
-  are decoded.
-- STATUS reads 0x0005 after power-on and after a core reset. A sample-domain
-  reset sets SMP_RESET but not CORE_RESET, and it keeps BURST_COUNT and
-  EMPTY_SLOTS along with the other registers.
-- A core reset clears any INIT mark (no case depends on it).
-- A full ring holds 256 pairs in the SRAM. Armed, the read side also moves up
-  to four pairs out of the SRAM into its prefetch buffer, burst or not. So an
-  empty ring, armed and idle, takes 260 pairs, and the 261st overflows it.
+- Bits outside a field read 0, and all six address bits are decoded.
+
+Elsewhere the model follows what the specification gives: the sum S
+(Specification, Filter arithmetic), the live first slot (Specification,
+Bursts), the counters, STATUS after each reset and the reads of ARM and INIT
+(Interface, Registers), the INIT marks at a core reset (Interface, Outcomes
+where requests meet) and the capacity of the ring (Interface, Samples).

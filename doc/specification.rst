@@ -32,12 +32,14 @@ lanes.
 RTL freeze
 ----------
 
-The RTL is ready to freeze at commit 0c1252e. Its last changes came from the
+The RTL is ready to freeze at commit 138f10e. Its last changes came from the
 second review of the plan (R20, the clocked core reset), from a short
 sample-domain reset in mid-burst that gave an output after the halt cause
-(now in the bench run ``reset_smp``) and from the first whole
-sign-off (run 06, the port reset's registered output in scan mode). A later
-RTL change needs a reason from a report, a review or a failing test.
+(now in the bench run ``reset_smp``), from the first whole
+sign-off (run 06, the port reset's registered output in scan mode) and from a
+report of faults at the halt crossings (the armed echo, and a reset of their
+own for hdr_ready and ref_ready). A later RTL change needs a reason from a
+report, a review or a failing test.
 
 Equalizer
 =========
@@ -113,9 +115,8 @@ range.
 Clipped outputs
 ---------------
 
-``kowari_dfe9`` with the CLIPPED change records saturated outputs in bit 6 of
-``STATUS`` (CLIPPED). The released block, and the derivative without the
-change, read 0 there.
+``kowari_dfe9`` records saturated outputs in bit 6 of ``STATUS`` (CLIPPED).
+The released block reads 0 there.
 
 - CLIPPED is set on the edge that raises out_valid for a symbol whose
   x >>> 2 or q >>> 2 lies outside [-512, 511] before the saturation, that is,
@@ -125,7 +126,7 @@ change, read 0 there.
   edge, the bit stays set. A write of 0 to bit 6 leaves it.
 - A core reset clears it, with every other register.
 - A sample-domain reset clears it on the edge that sets SMP_RESET, one edge
-  after the block halts (the sixth clk_core edge after rst_smp_n falls). A
+  after the block halts (the fourth clk_core edge after rst_smp_n falls). A
   slicer step already under way when rst_smp_n falls can still set it before
   that edge, although out_valid stays low for that step.
 
@@ -226,7 +227,8 @@ and L + 31 reference symbols and gives exactly L outputs.
 - The references are r[-31] to r[L-1]: the 31 that precede the first symbol,
   which the aligner holds, and one per symbol.
 - A prologue loads P[-6] to P[5] and r[-31] to r[-1] at up to one each per cycle,
-  with no output and no update.
+  with no output and no update. The prologue ends once P[6] and r[0] are
+  there, so the first slot is live.
 - Slots follow, one per symbol, each taking one pair and one reference. One
   drain slot ends every burst.
 
@@ -301,9 +303,12 @@ precomputed shares as a carry-save sum with one carry chain per test.
 Throughput
 ----------
 
-With no empty slots a burst gives one output every 12 cycles. The time between
-bursts is the prologue (at least 31 cycles) and the drain (one slot and the
-last write-backs, 34 cycles).
+With no empty slots a burst gives one output every 12 cycles. With every pair
+and reference there, the first out_valid is registered 54 edges after the
+header edge (51 in ``kowari_dfe9``). A waiting header is taken 32 cycles
+after the last live slot starts (28 in ``kowari_dfe9``), one edge before that
+burst's last write-back, and the next prologue (at least 31 cycles) keeps that
+write-back ahead of any read.
 
 Nine lanes
 ----------
@@ -342,6 +347,16 @@ updates. Each cause sets its own sticky bit in ``STATUS``. Software re-arms once
 the front end and the aligner are flushed, and the first burst after the re-arm
 is exact.
 
+The halt always reaches the sample domain before the block runs again. The
+core's armed level crosses to clk_smp through a two-flop synchronizer, and an
+echo flop in the clk_smp domain returns it to the core through another. The
+block leaves the halted state only once that echo is low, because a halt
+shorter than a clk_smp period could otherwise pass unseen by the write side,
+which would keep its overflow flag and the pairs that arrived during the halt.
+An ARM that comes sooner waits for the echo (Interface, Outcomes where requests
+meet). The write side clears its overflow flag while it sees the block
+disarmed, so every later overflow halts the block again.
+
 Memories
 ========
 
@@ -376,7 +391,7 @@ Units
 unit                  contents                                                 clock
 ===================== ======================================================== =========
 ``dfe_ring_wr``       sample input registers, write pointer, Gray pointer,     clk_smp
-                      overflow flag
+                      overflow flag, armed echo
 ``dfe_ring_rd``       read pointer, occupancy, pair pops                       clk_core
 ``dfe_sample_lane``   bank, sample delay segment, complex 16x8 product,        clk_core
                       accumulator, update product, saturating adder (x2)
@@ -415,7 +430,7 @@ side. Each is carried into the other domain, where it clears the ring pointers
 and halts the block. The registers keep their contents through a sample-domain
 reset.
 
-Five ``dfe_reset_sync`` instances take the ports into the domains. Each one
+Six ``dfe_reset_sync`` instances take the ports into the domains. Each one
 releases its reset on the second edge of its clock after the port rises. The
 logic also enters reset on a clock edge. Only the handshake outputs and
 out_valid see a reset at once:
@@ -424,18 +439,28 @@ out_valid see a reset at once:
 instance               reset from    asserted on          acts on
 ====================== ============= ==================== ========================================
 ``u_core_reset``       rst_core_n    second clk_core edge sequencer, combiner, registers
-``u_ring_core_reset``  either port   second clk_core edge ring read side, halt-cause synchronizer
+``u_ring_core_reset``  either port   second clk_core edge ring read side, halt cause in the
+                                                          sequencer
 ``u_ring_smp_reset``   either port   the falling port     ring write side
-``u_port_reset``       rst_core_n    the falling port     hdr_ready, ref_ready and reg_ack, held
-                                                          low by an AND after their registers
+``u_port_reset``       rst_core_n    the falling port     reg_ack, held low by an AND after its
+                                                          register
+``u_ready_reset``      either port   the falling port     hdr_ready and ref_ready, held low by an
+                                                          AND after their registers
 ``u_output_reset``     either port   the falling port     out_valid
 ====================== ============= ==================== ========================================
 
-The handshake gating keeps the ports refusing every transfer from the moment
-rst_core_n falls, while the logic behind them runs on for two edges. Whatever
-it takes in those edges is lost with the rest of its state. ``u_port_reset``
-clears no flop, so it alone keeps its registered output in scan mode, and no
-path runs from a reset port to an output through logic alone.
+The handshake gating keeps the ports refusing every transfer from the moment a
+reset falls, while the logic behind them runs on for two edges.
+``u_ready_reset`` releases no sooner than the second edge after the reset
+ends, by which time the block has halted. A header or reference that the
+sequencer counts in the edges before its halt, while the port already refuses
+it, is discarded by the halt. The valids are not masked on their way in,
+because that would put an asynchronously asserted reset in the cone of the
+bank requests (Memories). A register access in the two edges after rst_core_n
+falls is lost with the rest of the core's state. ``u_port_reset`` and
+``u_ready_reset`` clear no flop, so they alone keep their registered outputs
+in scan mode, and no path runs from a reset port to an output through logic
+alone.
 
 The ring's read side takes the clocked reset too, although it never writes.
 The sequencer samples its head entry, and on a sample-domain reset the core
@@ -443,8 +468,9 @@ keeps running. An asynchronous clear of that entry would land between edges in
 the sequencer's state and phase registers, and a mixed capture of the step from
 the prologue to the slots can decode as the initialization state, which writes
 words into the set of another remote. With the clocked reset, the ring empties
-on an edge, and the block halts three edges later (two for the halt-cause
-synchronizer and one for the state).
+on the second clk_core edge after the reset falls. The sequencer takes the
+same reset as a halt cause, already on its own clock, and registers the halt on
+the next edge.
 
 The ring's write side clears at once. A write that the clear cuts short can
 only land at a wrong ring address, and the ring is emptied at every reset.
@@ -457,8 +483,8 @@ Crossings:
 - Gray write pointer to clk_core and Gray read pointer to clk_smp, through
   ``dfe_sync``;
 - each reset into the other domain (reset scheme);
-- the armed state to clk_smp and the overflow flag to clk_core, through
-  ``dfe_sync``;
+- the armed state to clk_smp, its echo back to clk_core and the overflow flag
+  to clk_core, through ``dfe_sync``;
 - reg_req through ``dfe_sync``; reg_we, reg_addr and reg_wdata are held by the
   host and sampled once the synchronized request is seen.
 
@@ -469,8 +495,9 @@ The modes are ``func`` and ``shift``. In shift both clocks run at 40 ns and
 scan_en and scan_mode are 1. The scan is full, in seven chains. Chain 6 holds
 every clk_smp flop and chains 0 to 5 split the clk_core flops evenly. The lane
 clocks are gated by ``dfe_clock_gate``, whose test enable is scan_en. In
-scan_mode each reset synchronizer output follows its reset port. No chain ends
-on a synchronizer's first stage.
+scan_mode each reset synchronizer output follows its reset port, except those
+of ``u_port_reset`` and ``u_ready_reset``. No chain ends on a synchronizer's
+first stage.
 
 Nine-lane derivative
 ====================
@@ -499,8 +526,7 @@ lane clock gates held after    22 cycles                    14 cycles
 the last drain slot starts
 initialization of one set      12 cycles                    8 cycles
 ID register                    0xDF06                       0xDF09
-STATUS bit 6                   0                            CLIPPED with the CLIPPED
-                                                            change, else 0
+STATUS bit 6                   0                            CLIPPED
 throughput                     9.79 Msym/s                  17.19 Msym/s
 ============================== ============================ ==============================
 
@@ -568,10 +594,10 @@ released block, with b1's share of each 8PSK boundary test computed ahead.
 Two drain slots end every burst. The last live slot's write-backs end at T+29,
 and the lane clock gates stay enabled up to the edge after it, 14 cycles after
 the second drain slot starts. The next header is taken 28 cycles after the
-last live slot starts, and its prologue takes at least 31 cycles before the
-first read, so no write-back of one burst meets a read of the next. A set
-marked for initialization is written first, which delays the header by 9
-cycles.
+last live slot starts, one edge before that last write-back, and its prologue
+takes at least 31 cycles before the first read, so no write-back of one burst
+meets a read of the next. Each set marked for initialization is written first
+and delays the header by 9 cycles.
 
 Build
 -----
@@ -583,7 +609,8 @@ of the released sources in ``build/kowari_dfe9``. Its flow runs in that copy:
 ===================== ==========================================================
 patch                 change
 ===================== ==========================================================
-``rtl.patch``         ``LANES`` defaults to 9 in ``kowari_dfe``
+``rtl.patch``         ``LANES`` defaults to 9 in ``kowari_dfe``, and STATUS bit 6
+                      (CLIPPED)
 ``tb.patch``          8-cycle slots and the 137.5 MHz default period in the
                       testbench
 ``constraints.patch`` clk_core at 7.2727 ns in func, and each mode's SDC
@@ -595,12 +622,10 @@ patch                 change
 ===================== ==========================================================
 
 The derivative's cases are in ``tests/cases/kowari_dfe9``, written by the same
-generator with the lane count set to nine, and its design file is
+generator with the lane count set to nine, and those of CLIPPED are in
+``tests/cases/kowari_dfe9_clipped``. Its design file is
 ``kowari_dfe9/design.json``.
 
-The CLIPPED change (Clipped outputs) is to be made in metal only, with spare
-cells, so it is kept apart in ``kowari_dfe9/eco/rtl.patch``. It applies on top
-of the derivative's copy, and ``make dfe9-sources`` leaves it out. It adds one
-flop (``clipped_sticky`` in ``dfe_regs``, on the core reset and clk_core like
-the other sticky bits), one wire from the combiner (``clip_event``) and bit 6
-of the ``STATUS`` read path.
+CLIPPED (Clipped outputs) adds one flop (``clipped_sticky`` in ``dfe_regs``,
+on the core reset and clk_core like the other sticky bits), one wire from the
+combiner (``clip_event``) and bit 6 of the ``STATUS`` read path.

@@ -86,15 +86,14 @@ edge. The bench takes that output to come 12 cycles after the last one, as in
 a burst with no empty slot, and fails the run when the edge has already
 passed.
 
-``reset_smp`` gives a pulse of 19,150 ps (2.25 periods) with E = 4, and both
-values follow from the reset scheme. The halt reaches the slicer step only on
-the fifth edge after the fall, so the step on the fourth edge still runs, and
-only the output reset keeps its out_valid low. That reset is released on the
-second clk_core edge after rst_smp_n rises, and a rise between 2.0 and 2.5
-periods after the fall puts the release on the fourth edge itself, in time. An
-output reset released one edge early lets the output through, and the run
-fails on the check of an output after a reset. On the RTL that fault is caught
-at E = 4 alone, by every width from the minimum up to 21.27 ns.
+``reset_smp`` gives a pulse of 19,150 ps (2.25 periods) with E = 4. The
+sequencer takes the ring reset as a halt cause from the second edge after the
+fall, so the slicer step on the fourth edge is already held back by the halt,
+and the output reset only has to clear out_valid at the fall. An output reset
+released one edge early therefore no longer lets an output through within the
+reset rules, and the mutant that does so (``u_output_reset.stage1_q`` stuck at
+1) survives. It changes the outputs only for a pulse shorter than two clk_core
+periods, which the interface forbids, so no port-level case can catch it.
 
 Each release is followed by a first-cycle probe. After a core reset, the
 header, a reference and a STATUS read request are all presented in the first
@@ -379,6 +378,64 @@ Two more scripts cover the revisions and the hand-off:
   14, 15 and 17, and fails on a LEF with one pin renamed (``FAIL lef pins missing from
   the LEF: ref_valid``).
 
+Halt crossings
+==============
+
+``tb/kowari_dfe_halt_tb.sv`` is a directed bench of its own for the handovers
+between clk_core and clk_smp at a halt. It drives only the ports, chooses its
+case with ``+case=NAME`` and ends with ``RESULT PASS NAME`` or ``RESULT FAIL
+NAME``. ``scripts/halt_crossings.sh [RTL_DIR] [PERIOD_NS]`` builds it with
+Verilator, with random initial flop and SRAM values, runs the three cases and
+prints one line per case. A build error, a crash, a time-out after 90 s or a
+case without a result is a failure. ``make ci`` runs it on the six-lane RTL
+and, in ``make dfe9-ci``, on the nine-lane copy at 7.2727 ns. Each lane count
+takes about 25 s.
+
+===================== =========================================================
+case                  what it checks
+===================== =========================================================
+overflow_arm          261 pairs overflow the armed ring, and an ARM is
+                      requested at 1 ns steps from before the halt to well
+                      after it, a fresh reset for each trial, so that every
+                      acknowledge edge from six edges before the halt to 36
+                      after it is hit (358 trials at six lanes, 306 at nine).
+                      An ARM on the halt edge or later must arm the block on
+                      the third clk_core edge after the third clk_smp edge
+                      after the halt, or on its own edge when that is later.
+                      Then exactly 260 pairs must give no halt and the 261st
+                      must halt with OVERFLOW, which also shows that the pairs
+                      sent during the halt were dropped
+first_cycle_arm       rst_smp_n held 2.5 to 8.5 periods with the block armed,
+                      and an ARM requested 1 to 3.5 ns after the rise. The
+                      block must arm (STATUS 0x0008, hdr_ready high) and take
+                      260 pairs from the fourth clk_smp edge after the
+                      acknowledge, with the 261st overflowing. hdr_ready and
+                      ref_ready must drop at once when the reset falls
+first_cycle_transfer  rst_smp_n held 2 to 3 periods, with a header offered to
+                      an idle block or a reference offered in a prologue, from
+                      the first core cycle after the rise and at times between
+                      the fall and the halt. Nothing may be taken before the
+                      re-arm (header) or before the next header (reference)
+===================== =========================================================
+
+On the RTL of release 1.3 (126f00b) every case failed at both lane counts:
+``overflow_arm`` in 68 of 358 trials (six lanes) and 71 of 306 (nine), with
+the second overflow lost in 1 and 7 of them (STATUS 0x0000 after the 261st
+pair), ``first_cycle_arm`` in 74 of 74 (STATUS 0x0009 after the ARM) and
+``first_cycle_transfer`` in 200 of 200 (the header taken on the first edge
+after the fall). On the RTL of release 1.4 all three pass. Scratch copies of
+the RTL each fail the case that covers them: the sequencer ignoring the armed
+echo fails ``overflow_arm``, the readies gated by the core reset alone fail
+the other two, an ARM that never waits fails ``overflow_arm`` and
+``first_cycle_arm``, a waiting ARM not dropped by a new halt cause fails both,
+and a ring not flushed while halted fails the capacity check of
+``overflow_arm``.
+
+The figures measured by the bench are given in the interface (Samples, and
+Outcomes where requests meet). A waiting ARM took effect 8 to 11 clk_core
+edges after the halt at six lanes and 10 to 11 at nine. An ARM in the cycle of
+the rise of rst_smp_n arms the block one edge after its acknowledge.
+
 Nine-lane derivative (kowari_dfe9)
 ==================================
 
@@ -615,8 +672,8 @@ Released sources
 ----------------
 
 ``release/check.sh``, the first step of ``make ci``, holds the released
-block's sources to the SHA-256 list of release 1.1 in ``release/1.1.sha256``:
-the RTL, the bench and the formal, scan and four-state benches, the six-lane
+block's sources to the SHA-256 list of release 1.4 in ``release/1.4.sha256``:
+the RTL, the bench, the halt crossings bench and the formal, scan and four-state benches, the six-lane
 cases, the constraints, the flow and the project's scripts, ``design.json``
 and ``signoff/kowari_dfe.toml``. It fails on a changed or missing file and on
 a file added beside them. ``make check-released`` runs ``make model`` first and
@@ -624,10 +681,11 @@ then asks git for any change under ``tests/cases``, so the model must still
 write every committed case of both lane counts. The check failed on a copy with
 ``LANES`` set to 9 in ``rtl/kowari_dfe.v`` and an empty ``flow/extra.tcl``
 added (``rtl/kowari_dfe.v: FAILED`` and ``not in release 1.1:
-flow/extra.tcl``), and passed again once both were undone.
+flow/extra.tcl``, when it held release 1.1), and passed again once both were
+undone.
 
-CLIPPED status bit (kowari_dfe9 ECO)
-====================================
+CLIPPED status bit (kowari_dfe9)
+================================
 
 The derivative's ECO adds STATUS bit 6, CLIPPED. It is set when an output
 given with out_valid had x >>> 2 or q >>> 2 outside [-512, 511] before the
