@@ -696,8 +696,12 @@ utilization without them.
 Metal-only change
 -----------------
 
-The first late change, STATUS bit 6 (CLIPPED), is made on each revision's
-signed-off final database with spare cells alone. A hand-written patch list
+In release 1.3 the first late change, STATUS bit 6 (CLIPPED), was made on
+each revision's signed-off final database with spare cells alone. Since
+release 1.4 the derivative carries CLIPPED in its RTL and is laid out again,
+so the patch lists, the ECO copy and its stage below are kept in
+``kowari_dfe9/eco/`` and run at commit 6a2f795 (``make dfe9-eco-signoff``
+there, after ``make dfe9-signoff``), not in the current build. A hand-written patch list
 for each revision (``kowari_dfe9/eco/clipped_a.tcl`` and ``clipped_b.tcl``)
 holds three kinds of edit: a spare output drives a new net, a spare input
 leaves its cluster's tie net for a design net or a new net, and a design

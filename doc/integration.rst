@@ -278,20 +278,13 @@ power at the workload    about 140 mW              204.5 mW (revision A)
 
 The ports, their names and order, the clocks' pins, the modes, the register
 map and the reset behaviour are the released block's, except that the
-derivative's metal-only change adds STATUS bit 6, CLIPPED (Interface,
-Registers). It is sticky, cleared by writing 1 and by either reset, and
-reads 0 in the base and in the released block. Software that writes 0xFFFF
-to STATUS to clear every sticky bit also clears it.
+derivative adds STATUS bit 6, CLIPPED (Interface, Registers). It is sticky,
+cleared by writing 1 and by either reset, and reads 0 in the released block.
+Software that writes 0xFFFF to STATUS to clear every sticky bit also clears
+it.
 
-Release 1.3 hands over the ECO'd databases of both revisions, with their
-views in ``build/kowari_dfe9_eco/build/flow/REV/views/`` (``make
-dfe9-eco-signoff``). The change is in metal only: cells, pins, outline and
-SRAM places are the base's, so the LEF abstract and the pin order are
-unchanged. The Liberty view changes at the register port: the setup arcs
-of reg_addr, reg_we and reg_wdata grow by up to 1.21 ns at slow (revision
-A), since they now reach the new clear and read gates. Elsewhere the
-rerouted wires move arcs by at most 84 ps (scan_in[5]) and the outputs by
-at most 16 ps (run 35).
+Release 1.4 hands over both revisions of the derivative from ``make
+dfe9-signoff``, with their views in ``build/kowari_dfe9/build/flow/REV/views/``.
 
 Outline
 -------

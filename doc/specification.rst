@@ -32,7 +32,7 @@ lanes.
 RTL freeze
 ----------
 
-The RTL is ready to freeze at commit 138f10e. Its last changes came from the
+The RTL is ready to freeze at commit 00b4f67. Its last changes came from the
 second review of the plan (R20, the clocked core reset), from a short
 sample-domain reset in mid-burst that gave an output after the halt cause
 (now in the bench run ``reset_smp``), from the first whole

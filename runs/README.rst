@@ -87,6 +87,11 @@ run what                           stage      WNS (ns) TNS (ns) hold (ns) overfl
 36  release 1.3, base B            sign-off   +0.287   0        +0.028    0        0      1,261,629
 36  release 1.3, ECO A             sign-off   +0.340   0        +0.032    0        0      1,261,917
 36  release 1.3, ECO B             sign-off   +0.242   0        +0.028    0        0      1,261,629
+37  halt crossings, first try      global pl. not run  not run  not run   not run  none   not recorded
+37  release 1.4, A                 global rt. +0.032   0        not read  0        none   not recorded
+37  release 1.4, B                 sign-off   +0.405   0        +0.035    0        0      949,956
+37  release 1.4, dfe9 A            global rt. -0.151   not read not read  0        none   not recorded
+37  release 1.4, dfe9 B            global rt. -0.020   not read not read  0        none   not recorded
 === ============================== ========== ======== ======== ========= ======== ====== ============
 
 DRC is the detailed router's own count; it is not counted before detailed

@@ -14,19 +14,19 @@ kowari_dfe-a,synth_cells,104657
 kowari_dfe-a,timed_endpoints,23646
 kowari_dfe-a,wire_length_um,2.61247e+06
 kowari_dfe-b,bench_cycles_per_symbol,12
-kowari_dfe-b,cell_area_um2,945370
+kowari_dfe-b,cell_area_um2,949956
 kowari_dfe-b,core_area_um2,3.17452e+06
 kowari_dfe-b,die_area_um2,3.24956e+06
-kowari_dfe-b,excepted_endpoints,1886
+kowari_dfe-b,excepted_endpoints,2152
 kowari_dfe-b,exceptions,10
-kowari_dfe-b,hold_slack_ns,0.033216
+kowari_dfe-b,hold_slack_ns,0.034786
 kowari_dfe-b,max_delays_ns,7
 kowari_dfe-b,period_ns,8.5106
-kowari_dfe-b,power_mw,140.124
-kowari_dfe-b,setup_slack_ns,0.181553
-kowari_dfe-b,synth_cells,104657
-kowari_dfe-b,timed_endpoints,23634
-kowari_dfe-b,wire_length_um,2.72246e+06
+kowari_dfe-b,power_mw,140.645
+kowari_dfe-b,setup_slack_ns,0.405068
+kowari_dfe-b,synth_cells,104363
+kowari_dfe-b,timed_endpoints,23659
+kowari_dfe-b,wire_length_um,2.77787e+06
 kowari_dfe9-a,bench_cycles_per_symbol,8
 kowari_dfe9-a,cell_area_um2,1.22263e+06
 kowari_dfe9-a,core_area_um2,3.70815e+06

@@ -16,6 +16,14 @@ floor.
 
 ## Targets and results
 
+Release 1.4 (RTL of 00b4f67) mends the handover of a halt between clk_core
+and clk_smp in both levels (doc/verification.rst, Halt crossings), so run 37
+lays out and signs off every level again from a clean checkout. Its revision
+B of this block gives SIGNOFF PASS with 30 checks (runs/37); the other three
+databases were still being built or signed off. Until run 37 has ended, the
+tables below are those of releases 1.2 and 1.3, whose RTL is the one before
+the mend.
+
 Release 1.2 signs off both revisions of this block and both revisions of
 the nine-lane derivative below. Every figure below comes from run 18, one
 `make signoff` on a clean checkout of commit 2ee94ec with the locked limits
@@ -177,7 +185,7 @@ Metal-only change). Its RTL is `kowari_dfe9/eco/rtl.patch`, its patch lists
 `kowari_dfe9/eco/clipped_a.tcl` and `clipped_b.tcl`, and its sign-off
 configuration `signoff/kowari_dfe9_eco.toml` (names `kowari_dfe9-eco-a` and
 `-b`, the same limits, a [frozen] table against the base with base_layers,
-pins and outline kept). `make dfe9-eco-signoff` builds and signs off both
+pins and outline kept). `make dfe9-eco-signoff` (at commit 6a2f795) builds and signs off both
 revisions from the base's final databases. The new tests are three cases of
 their own (tests/cases/kowari_dfe9_clipped). The command allows twelve bench
 runs and the locked runs fill them, so the three run as an extra bench in
@@ -306,7 +314,7 @@ A, then B. The used spare cells are marked in magenta.
 | folder | contents |
 |---|---|
 | rtl/ | Verilog, one module per file; top `kowari_dfe` |
-| tb/ | self-checking testbench (Verilator) |
+| tb/ | self-checking testbench (Verilator) and the directed bench of the halt crossings |
 | model/ | bit-exact reference model and the generator of the bench cases |
 | tests/ | bench cases (generated), four-state and scan shift benches, reset cone check, formal proofs of equivalent mutants |
 | constraints/ | SDC by mode (func, shift) and the flow's SDC |
@@ -315,7 +323,7 @@ A, then B. The used spare cells are marked in magenta.
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, floorplan, integration, verification, model, design review |
 | runs/ | run table and records |
-| kowari_dfe9/ | the nine-lane derivative: patches to the released sources and its design file |
+| kowari_dfe9/ | the nine-lane derivative: patches to the released sources, its design file and the CLIPPED runs on a netlist; `eco/` keeps release 1.3's metal-only change, which runs at commit 6a2f795 |
 | release/ | the released sources' hashes and their check |
 
 ## Tools
@@ -323,34 +331,29 @@ A, then B. The used spare cells are marked in magenta.
 The project needs the `signoff` command installed on the machine: it is the
 project's sign-off, and only its SIGNOFF PASS signs the design off. The flow
 uses OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, OpenROAD,
-KLayout, Verilator 5, Icarus Verilog 13, SymbiYosys, Python 3 and the IHP
+KLayout, Verilator 5 (5.046 first on PATH for the halt crossings bench, whose kit cell models 5.032 cannot read), Icarus Verilog 13, flock, SymbiYosys, Python 3 and the IHP
 SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`. Nothing else is fetched.
 
 ## Commands
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): the released sources against release 1.1 and the model's cases (`make check-released`), model self-check, `signoff run --only lock,design,bench,coverage,mutants`, four-state simulation of the RTL, the reset cone check, both revisions through detailed placement with the flow and floorplan checks, `signoff run --early` on revision A's placed database, the bench, placement and goals checks on it, the comparison of the revisions, and the derivative's lock, design and bench, its revision A through detailed placement with the flow and floorplan checks, and `signoff run --early` on it (`make dfe9-ci`) |
+| `make ci` | the test command (`.ci/run` calls it): the released sources against release 1.4 and the model's cases (`make check-released`), model self-check, `signoff run --only lock,design,bench,coverage,mutants`, four-state simulation of the RTL, the reset cone check, the halt crossings bench (`scripts/halt_crossings.sh`), both revisions through detailed placement with the flow and floorplan checks, `signoff run --early` on revision A's placed database, the bench, placement and goals checks on it, the comparison of the revisions, and the derivative's lock, design and bench, the halt crossings bench at nine lanes, its revision A through detailed placement with the flow and floorplan checks, and `signoff run --early` on it (`make dfe9-ci`) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the flow stages into build/, `REV=a` or `REV=b`; `route` ends with the three ECO rounds |
-| `make signoff` | both revisions from a clean checkout to GDS, side by side, then for each the whole `signoff run --record`, the scan shift and four-state simulations of the final netlist, the floorplan check, the bank port and error broadcast report, the views and their read-back check, and at last the comparison of revision B with revision A |
+| `make signoff` | both revisions from a clean checkout to GDS, side by side; revision A's checks while revision B is routed, then revision B's: for each the whole `signoff run --record` (every sign-off run in the build takes `build/signoff.lock`, so none runs beside another), the scan shift and four-state simulations of the final netlist, the floorplan check, the bank port and error broadcast report, the views and their read-back check, and at last the comparison of revision B with revision A |
 | `make views REV=a`, `make check-views REV=a` | the hand-off views of a revision in `build/flow/REV/views/` (GDS, LEF, Liberty at slow, typical and fast, netlists with and without supply pins, SPEF for each corner, SDC for func and shift, pin order) and their read-back check |
 | `make compare-revisions` | revision B's pins, notch and SRAM placements against revision A's |
 | `make report-lanes`, `make report-endpoints`, `make timing-place` | lane placement, endpoint slack at a stage, placed timing |
 | `make report-broadcast STAGE_ODB=...` | each bank's longest port net and SRAM pin slew, and each lane's branch of the error broadcast, on a stage's database |
 | `make image`, `make image-lanes`, `make image-final` | placed, lane-coloured and routed pictures |
+| `scripts/halt_crossings.sh [RTL_DIR] [PERIOD_NS]` | the directed bench of the halt crossings (overflow and ARM, the first-cycle ARM and transfers around a sample-domain reset) on the six-lane RTL, or on `build/kowari_dfe9/rtl` at 7.2727 |
 | `make model` | regenerates the bench cases from the model, six-lane and nine-lane |
 | `make dfe9-sources` | the derivative's patched copy of the sources in `build/kowari_dfe9` |
 | `make dfe9-function`, `make dfe9-ci` | the derivative's `signoff run --only lock,design,bench,coverage,mutants`, and its CI part |
 | `make dfe9-synth`, `make dfe9-place`, `make dfe9-grt` | the derivative's flow stages, in its copy (`make -C build/kowari_dfe9 ...` runs any target of the copied Makefile there) |
-| `make dfe9-signoff` | both derivative revisions from a clean checkout to GDS, A on eight threads and B on six, then for each `signoff run signoff/kowari_dfe9.toml --record`, its final checks and its views, the comparison of the revisions and `make dfe9-checks` |
+| `make dfe9-signoff` | both derivative revisions from a clean checkout to GDS, A on eight threads and B on six; revision A's checks while revision B is routed, then revision B's: for each `signoff run signoff/kowari_dfe9.toml --record` under the same lock, its final checks, the CLIPPED runs on its final netlist (`make dfe9-clip-a`) and its views, the comparison of the revisions and `make dfe9-checks` |
 | `make dfe9-checks` | four-state simulation, the reset cone and the formal proofs on the nine-lane RTL |
 | `make dfe9-image` | the derivative's routed pictures of both revisions for this README |
-| `make dfe9-eco-sources`, `make dfe9-eco-synth` | the copy of the derivative's sources with the CLIPPED change (`kowari_dfe9/eco/`) in `build/kowari_dfe9_eco`, and its new RTL synthesized there as the reference netlist |
-| `make dfe9-eco-gds-a`, `make dfe9-eco-check-a` | the metal-only ECO of a revision on the derivative's final database (its spare cells connected as `kowari_dfe9/eco/clipped_a.tcl` says), with the final report and GDS, then `signoff run signoff/kowari_dfe9_eco.toml --record`, its final checks, its views, the CLIPPED runs on its final netlist and `make dfe9-eco-paths-a` |
-| `make dfe9-eco-signoff` | both revisions' ECOs, their sign-off, checks and views, and the comparison of the revisions, after `make dfe9-signoff` |
-| `make dfe9-eco-screen-a` | a revision's patch list (or `ECO_LIST=file`) judged on the global routes alone: each touched net's route per layer and the antenna check on the global routes, in about three minutes |
-| `make dfe9-eco-paths-a` | the slicer step and the new paths at slow and fast, with extracted parasitics, on the base's and the ECO's final databases |
-| `make dfe9-eco-image` | the ECO'd revisions' routed pictures with the used spare cells marked, for this README |
 
 `make signoff` exits with an error when a flow step, one of the project's own
 checks, the views or the comparison of the revisions fails, or when a
