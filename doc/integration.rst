@@ -272,8 +272,8 @@ SRAMs                    ring 256x32, six banks    ring and nine banks, all
                          512x32                    256x32
 die bounding box         1,794.72 x 1,810.62       1,989.12 x 1,931.58
 lane clock gates         6                         9
-scan chains              6 of 879 or 880, 1 of 73  6 of 1,143 or 1,144, 1 of 73
-power at the workload    about 140 mW              204.5 mW (revision A)
+scan chains              6 of 880 or 881, 1 of 74  6 of 1,143 or 1,144, 1 of 74
+power at the workload    about 140 mW              204.6 mW (revision B, run 37)
 ======================== ========================= ============================
 
 The ports, their names and order, the clocks' pins, the modes, the register

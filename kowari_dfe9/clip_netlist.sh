@@ -1,6 +1,6 @@
 #!/bin/bash
 set -euo pipefail
-cd "$(dirname "$0")/../.."
+cd "$(dirname "$0")/.."
 
 if [ $# -ne 1 ]; then
     echo "usage: $0 NETLIST.v" >&2

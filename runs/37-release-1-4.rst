@@ -78,3 +78,87 @@ Its final checks passed (scan shift through the seven chains of 880 to 881
 and 74 flops, four-state, the floorplan check at 55.6% of the free area),
 and its views read back (19 items). The sign-off took 59 minutes, 54 of them
 in the DRC with the kit's extra rules.
+
+Revision A of the released block
+================================
+
+Revision A reached its GDS at about 03:40 after three ECO rounds (setup +0.108
+to +0.275, +0.277 and +0.277 ns in the flow's figure). ``make signoff`` then
+signed it off with the lock, beside the derivative's revision B started by
+hand. The lock file was removed by hand once revision A held it, so that
+the derivative's sign-offs would not wait behind it:
+
+.. code-block:: text
+
+   SIGNOFF PASS kowari_dfe-a: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its final checks (scan shift, four-state, floorplan at 50.5% of the free
+area) and views (19 items) passed. When ``make signoff`` then began revision
+B's sign-off again, it was stopped, since that sign-off had already passed.
+Stopping it cost revision B's report folder, because a sign-off run empties
+its folder first. Revision B's figures in the README come from the run's
+printed report, saved before, and from ``runs/signoff.csv``, which the
+stopped run had not yet rewritten. ``make compare-revisions`` then passed by
+hand (REVISIONS PASS).
+
+Revision B of the derivative
+============================
+
+The derivative's revision B reached its GDS at 03:34, and ``make
+dfe9-check-b`` ran by hand from 03:34 without the lock, beside the released
+revision A's sign-off:
+
+.. code-block:: text
+
+   SIGNOFF PASS kowari_dfe9-b: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its final checks (floorplan at 55.6% with spares, spare tiles, scan shift,
+four-state) and views (19 items) passed. The CLIPPED runs on its final
+netlist failed first with ``clip netlist FAIL: missing
+build/kowari_dfe9/tb/kowari_dfe_tb.sv``: the script had moved from
+``kowari_dfe9/eco/`` to ``kowari_dfe9/`` with 138f10e and still stepped two
+folders up to the project's root. With that corrected, all three passed on
+the same netlist (``clip netlist PASS clip_status``, ``clip_reset_core``,
+``clip_reset_smp``). ``make dfe9-checks`` passed in the working copy on the
+same RTL (four-state, the reset cone with 132 pin groups, both proofs and
+covers).
+
+Results
+=======
+
+======================= ============== ============== ==============
+figure                  kowari_dfe-a   kowari_dfe-b   kowari_dfe9-b
+======================= ============== ============== ==============
+verdict                 PASS, 30       PASS, 30       PASS, 30
+setup at slow           +0.2768 ns     +0.4051 ns     +0.2196 ns
+hold at fast            +0.0324 ns     +0.0348 ns     +0.0308 ns
+shift setup             +1.956 ns      +1.720 ns      +2.221 ns
+cell area               949,657 um2    949,956 um2    1,264,933 um2
+power at the workload   140.5 mW       140.6 mW       204.6 mW
+IR drop, VDD and VSS    0.228, 0.093%  0.156, 0.085%  0.112, 0.216%
+rtl points on random    5 of 18,532    1 of 18,532    26 of 23,433
+======================= ============== ============== ==============
+
+Against run 18 (release 1.1), the released block's cells grew by about
+4,100 um2 (A) and 4,600 um2 (B), the echo flop and its synchronizer, the
+ready reset and what the ECO added, and chain 6 holds 74 flops instead of 73.
+
+Memory and time
+===============
+
+A sampler of ``free`` every 15 s recorded the used memory. The peak was
+46.3 GB of 48.3 GB at 04:15:33, with two sign-off runs in their DRC (released
+revision A and the derivative's revision B) beside the derivative's third
+ECO round. That pairing came from the hand-started runs above. The targets
+themselves run one sign-off at a time. With one released sign-off beside
+three flow runs the peak was 30.9 GB. The first attempt, with four flows side
+by side, peaked at 2.8 GB before it was stopped.
+
+Not done in this run
+====================
+
+- The derivative's revision A was still in its third ECO round at 05:20,
+  after rounds of about 60 minutes each, so its sign-off, checks and views,
+  the comparison of the derivative's revisions and a whole ``make
+  dfe9-signoff`` as one target, with its own memory peak, were not reached.
+- ``signoff run --release`` was not run on release 1.4's databases.

@@ -88,10 +88,10 @@ run what                           stage      WNS (ns) TNS (ns) hold (ns) overfl
 36  release 1.3, ECO A             sign-off   +0.340   0        +0.032    0        0      1,261,917
 36  release 1.3, ECO B             sign-off   +0.242   0        +0.028    0        0      1,261,629
 37  halt crossings, first try      global pl. not run  not run  not run   not run  none   not recorded
-37  release 1.4, A                 global rt. +0.032   0        not read  0        none   not recorded
+37  release 1.4, A                 sign-off   +0.277   0        +0.032    0        0      949,657
 37  release 1.4, B                 sign-off   +0.405   0        +0.035    0        0      949,956
 37  release 1.4, dfe9 A            global rt. -0.151   not read not read  0        none   not recorded
-37  release 1.4, dfe9 B            global rt. -0.020   not read not read  0        none   not recorded
+37  release 1.4, dfe9 B            sign-off   +0.220   0        +0.031    0        0      1,264,933
 === ============================== ========== ======== ======== ========= ======== ====== ============
 
 DRC is the detailed router's own count; it is not counted before detailed

@@ -1,18 +1,18 @@
 name,figure,value
 kowari_dfe-a,bench_cycles_per_symbol,12
-kowari_dfe-a,cell_area_um2,945524
+kowari_dfe-a,cell_area_um2,949657
 kowari_dfe-a,core_area_um2,3.17452e+06
 kowari_dfe-a,die_area_um2,3.24956e+06
-kowari_dfe-a,excepted_endpoints,1910
+kowari_dfe-a,excepted_endpoints,2156
 kowari_dfe-a,exceptions,10
-kowari_dfe-a,hold_slack_ns,0.031423
+kowari_dfe-a,hold_slack_ns,0.032372
 kowari_dfe-a,max_delays_ns,7
 kowari_dfe-a,period_ns,8.5106
-kowari_dfe-a,power_mw,139.491
-kowari_dfe-a,setup_slack_ns,0.113769
-kowari_dfe-a,synth_cells,104657
-kowari_dfe-a,timed_endpoints,23646
-kowari_dfe-a,wire_length_um,2.61247e+06
+kowari_dfe-a,power_mw,140.519
+kowari_dfe-a,setup_slack_ns,0.276767
+kowari_dfe-a,synth_cells,104363
+kowari_dfe-a,timed_endpoints,23661
+kowari_dfe-a,wire_length_um,2.67726e+06
 kowari_dfe-b,bench_cycles_per_symbol,12
 kowari_dfe-b,cell_area_um2,949956
 kowari_dfe-b,core_area_um2,3.17452e+06
@@ -42,19 +42,19 @@ kowari_dfe9-a,synth_cells,131982
 kowari_dfe9-a,timed_endpoints,29522
 kowari_dfe9-a,wire_length_um,3.21347e+06
 kowari_dfe9-b,bench_cycles_per_symbol,8
-kowari_dfe9-b,cell_area_um2,1.22466e+06
-kowari_dfe9-b,core_area_um2,3.70815e+06
-kowari_dfe9-b,die_area_um2,3.7893e+06
-kowari_dfe9-b,excepted_endpoints,1896
+kowari_dfe9-b,cell_area_um2,1.26493e+06
+kowari_dfe9-b,core_area_um2,3.76038e+06
+kowari_dfe9-b,die_area_um2,3.84214e+06
+kowari_dfe9-b,excepted_endpoints,2532
 kowari_dfe9-b,exceptions,10
-kowari_dfe9-b,hold_slack_ns,0.033687
+kowari_dfe9-b,hold_slack_ns,0.030777
 kowari_dfe9-b,max_delays_ns,7
 kowari_dfe9-b,period_ns,7.2727
-kowari_dfe9-b,power_mw,200.247
-kowari_dfe9-b,setup_slack_ns,0.29842
-kowari_dfe9-b,synth_cells,131982
-kowari_dfe9-b,timed_endpoints,29522
-kowari_dfe9-b,wire_length_um,3.25188e+06
+kowari_dfe9-b,power_mw,204.568
+kowari_dfe9-b,setup_slack_ns,0.219624
+kowari_dfe9-b,synth_cells,134104
+kowari_dfe9-b,timed_endpoints,30286
+kowari_dfe9-b,wire_length_um,3.33077e+06
 kowari_dfe9-base-a,bench_cycles_per_symbol,8
 kowari_dfe9-base-a,cell_area_um2,1.26192e+06
 kowari_dfe9-base-a,core_area_um2,3.76038e+06

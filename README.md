@@ -12,56 +12,45 @@ two-port SRAMs and an L-shaped outline. Revision B re-implements the same
 netlist in a smaller outline, with the aligner's strip taken out of the notch
 floor.
 
-<img src="runs/images/routed_run18_a.png" width="320" alt="Routed revision A, run 18">
+<img src="runs/images/routed_run37_a.png" width="320" alt="Routed revision A, run 37">
 
 ## Targets and results
 
-Release 1.4 (RTL of 00b4f67) mends the handover of a halt between clk_core
-and clk_smp in both levels (doc/verification.rst, Halt crossings), so run 37
-lays out and signs off every level again from a clean checkout. Its revision
-B of this block gives SIGNOFF PASS with 30 checks (runs/37); the other three
-databases were still being built or signed off. Until run 37 has ended, the
-tables below are those of releases 1.2 and 1.3, whose RTL is the one before
-the mend.
+Release 1.4 signs off both revisions of this block and both revisions of
+the nine-lane derivative below, with the halt crossings between clk_core and
+clk_smp mended in the RTL of both (doc/verification.rst, Halt crossings).
+Every figure below comes from run 37, one `make signoff` on a clean checkout
+of commit 00b4f67 with an empty HOME and the locked limits beside it
+(runs/37), beside `make dfe9-signoff` in the same checkout: both revisions
+give SIGNOFF PASS with 30 checks each and signoff/pending empty, and the
+project's own checks pass. Revision B's sign-off and checks were started by
+hand ahead of the target's own order, to fit the session (runs/37).
 
-Release 1.2 signs off both revisions of this block and both revisions of
-the nine-lane derivative below. Every figure below comes from run 18, one
-`make signoff` on a clean checkout of commit 2ee94ec with the locked limits
-beside it (runs/18): both revisions give SIGNOFF PASS, with 30 checks passed
-each and signoff/pending empty, and the project's own checks pass. Run 19
-repeated it on a second clean checkout of the same commit, for the release
-bars and the SRAM pin slews (runs/19). Run 32, on a clean checkout of
-882acb7, gave the same recorded figures and ECO rounds in every digit, and
-the release bars passed again (runs/32). Release 1.3 changes only the
-nine-lane derivative: spare cells in its base and STATUS bit 6 added in
-metal only (runs/36).
-
-| target | specification | revision A | revision B | run, commit |
-|---|---|---|---|---|
-| function | bench against the model | 12 runs pass on the RTL; gate simulation passes on the synthesized and final netlists (24 items) | the same | run 18, 2ee94ec |
-| throughput | 12 cycles a symbol at six lanes | 12.00 | 12.00 | run 18, 2ee94ec (bench run `workload`) |
-| coverage | 90% of lines and branches | 100% lines, 99.7% branches | the same RTL | run 18, 2ee94ec |
-| mutants | 85% of all, 70% in control | 30 of 30; 18 of 20 in control (99 and 106 survive, both proved equivalent in `tests/formal`), 1 other proved equivalent; 19 of 20 in one of run 19's runs and in all four of run 32's | the same RTL | run 18, 2ee94ec |
-| core clock, setup at slow | 117.5 MHz (8.5106 ns), 3% uncertainty, 5% OCV | +0.1138 ns | +0.1816 ns | run 18, 2ee94ec |
-| hold | no negative slack at any corner (50 ps) | +0.0314 ns at fast | +0.0332 ns at fast | run 18, 2ee94ec |
-| slew, load, fanout | Liberty's and the SDC's | pass (worst slew 2.268 ns against 2.507) | pass (worst slew 2.312 ns) | run 18, 2ee94ec |
-| SRAM input pin slew | the SRAM's Liberty (0.595 ns at slow) | at most 0.294 ns | at most 0.287 ns | run 19, 2ee94ec (`make report-broadcast`) |
-| clock slew, skew at port registers | slew 150 ps at typical; port registers within 3% of the period or 500 ps of the mean, the larger, since SRAMs are on the paths (0.5 ns on clk_core, 0.75 ns on clk_smp) | 119.5 ps; 0.272 ns on clk_core at slow | 89.3 ps; 0.207 ns | run 18, 2ee94ec |
-| parasitics | every routed net extracted | pass | pass | run 18, 2ee94ec |
-| utilization | 50% (A), 55% (B) of the free area | 50.3% (945,524 um2 of cells) | 55.3% (945,370 um2) | run 18, 2ee94ec (`make final-checks`) |
-| die area | at most 3,249,556 um2 | 3,249,556 um2 | the same bounding box | run 18, 2ee94ec (`goals`) |
-| scan | seven chains, one on the sample clock | 7 chains (6 of 880, 1 of 73) shift without error on the final netlist | the same chains, pass | run 18, 2ee94ec (`scripts/scan_shift.sh`) |
-| reset | no control output unknown after reset | four-state simulation passes on the final netlist | passes | run 18, 2ee94ec (`scripts/four_state.sh`) |
-| routing, antennas | clean | pass | pass | run 18, 2ee94ec |
-| DRC, LVS | clean, no waiver | pass (DRC with the extra rules, LVS) | pass (DRC with the extra rules, LVS) | run 18, 2ee94ec |
-| power | from the workload's activity | 139.5 mW at 117.5 MHz | 140.1 mW | run 18, 2ee94ec |
-| static IR drop | 3% per rail | 0.15% (VSS) | 0.17% (VSS) | run 18, 2ee94ec |
-| equivalence, structure, crossings | proved | pass | pass | run 18, 2ee94ec |
-| RTL against the final netlist | proved | pass, but not a full proof: 12 of 18,520 compare points (u_combine.scaled_ff_i[18], sum_i[17] to [22], sum_q[17], sum_q[19] to [22]) rest on 64 random runs of 20,000 cycles | pass, but not a full proof: 10 points (u_combine.scaled_ff_i[18], sum_i[19] to [22], sum_q[17], sum_q[19] to [22]) rest on the same random runs | run 18, 2ee94ec |
-| logic cells | about 31,000 (locked plan: 62,000) | 51,442 logic cells; the size check passes | the same netlist | run 18, 2ee94ec (`size`) |
-| revision B against A | same netlist, pins but the notch floor's kept | | [frozen] logic and ports pass; `make compare-revisions` passes | run 18, 2ee94ec |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | 19 items read back | 19 items read back | run 18, 2ee94ec (`make check-views`) |
-| release bars | `signoff run --release` | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | run 19, 2ee94ec |
+| target | specification | revision A | revision B |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
+| function | bench against the model | 12 runs pass on the RTL; gate simulation passes on the synthesized and final netlists (24 items) | the same |
+| throughput | 12 cycles a symbol at six lanes | 12.00 (bench run `workload`) | 12.00 |
+| coverage | 90% of lines and branches | 100% lines, 99.7% branches (303 of 304) | the same RTL |
+| mutants | 85% of all, 70% in control | 29 of 30; 18 of 20 in control (survivors below) | 29 of 30; 19 of 20 in control |
+| core clock, setup at slow | 117.5 MHz (8.5106 ns), 3% uncertainty, 5% OCV | +0.2768 ns | +0.4051 ns |
+| hold | no negative slack at any corner (50 ps) | +0.0324 ns at fast | +0.0348 ns at fast |
+| shift mode | 40 ns, 1.2 ns uncertainty | setup +1.956 ns, hold +0.0324 ns | setup +1.720 ns, hold +0.0348 ns |
+| slew, load, fanout | Liberty's and the SDC's | pass; worst slew 0.311 ns at an SRAM pin against 0.595 | pass; worst slew 0.298 ns |
+| clock slew, skew at port registers | slew 150 ps at typical; port registers within 0.5 ns of the mean on clk_core | 111.3 ps; 0.239 ns at slow | 90.6 ps; 0.300 ns |
+| utilization | 50% (A), 55% (B) of the free area | 50.5% (949,657 um2 of cells) | 55.6% (949,956 um2) |
+| die area | at most 3,249,556 um2 | 3,249,556 um2 (1794.72 x 1810.62 um) | the same bounding box |
+| scan | seven chains, one on the sample clock | 7 chains (880, 880, 880, 880, 880, 881, 74) shift without error on the final netlist | the same chains, pass |
+| reset | no control output unknown after reset | four-state simulation passes on the final netlist | passes |
+| routing, antennas, parasitics | clean | pass | pass |
+| DRC, LVS | clean, no waiver | pass (DRC with the extra rules, LVS) | pass (DRC with the extra rules, LVS) |
+| power | from the workload activity | 140.5 mW: SRAMs 53.0, sequential 35.7, clock 32.3, combinational 19.4 | 140.6 mW |
+| static IR drop | 3% per rail | 0.228% (VDD), 0.093% (VSS) | 0.156% (VDD), 0.085% (VSS) |
+| equivalence, structure, crossings | proved | pass | pass |
+| RTL against the final netlist | proved | pass, but not a full proof: 5 of 18532 compare points rest on 20000 random cycles (u_combine.sum_i[18], u_combine.sum_q[19], u_combine.sum_q[20] and 2 more) | pass, but not a full proof: 1 of 18532 compare points rest on 20000 random cycles (u_combine.sum_i[18]) |
+| logic cells | about 31,000 (locked plan: 62,000) | 51,295 logic cells, 5,355 registers; the size check passes | the same netlist |
+| revision B against A | same netlist, pins but the notch floor's kept |  | [frozen] logic and ports pass; `make compare-revisions` passes |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | 19 items read back | 19 items read back |
 
 ## Releases
 
@@ -74,9 +63,11 @@ made in earlier working copies and are not carried with this repository.
 | 1.1 | 2ee94ec (records from 7fd8b5c on) | 18, 19 | SIGNOFF PASS (30 checks; release bars 31) | SIGNOFF PASS (30 checks; release bars 31) |
 | 1.2 | 882acb7 (records after it) | 32 | SIGNOFF PASS (30 checks; release bars 31), and kowari_dfe9 the same | SIGNOFF PASS (30 checks; release bars 31), and kowari_dfe9 the same |
 | 1.3 | 6a2f795 (bases built from 08d6b08, whose base sources are the same; records after it) | 36 | kowari_dfe9 base and ECO'd with STATUS bit 6: SIGNOFF PASS (30 checks; release bars 31 each); the released block unchanged (`release/check.sh`) | the same |
+| 1.4 | 00b4f67 (records after it) | 37 | SIGNOFF PASS (30 checks); kowari_dfe9-a not signed off in run 37 | SIGNOFF PASS (30 checks), and kowari_dfe9-b the same |
 
-Release 1.3 did not run `make signoff` again: the released block's files are
-release 1.1's, which `release/check.sh` confirmed on run 36's checkout.
+Release 1.4 changes the RTL of both levels, so every level was laid out
+again from synthesis. The release bars (`signoff run --release`) were not
+run on release 1.4's databases.
 
 The lane count chosen at the first synthesis is six (runs/01), so the core
 clock is 117.5 MHz and a symbol takes 12 cycles, as the requirements allow for
@@ -87,227 +78,114 @@ below.
 
 `kowari_dfe9` is the requirements' planned arrangement: the same RTL with
 nine lanes, ten 256x32 SRAMs and clk_core at 137.5 MHz, one symbol every 8
-cycles (17.19 Msym/s), in both outlines. Its differences from the release
-are patches in `kowari_dfe9/`, applied by make to a copy of the released
-sources in `build/kowari_dfe9`, so the released block rebuilds exactly as
-released (`release/check.sh` in `make ci`). Its sign-off configuration is
-`signoff/kowari_dfe9.toml`. `make dfe9-signoff` builds both revisions from a
-clean checkout and signs them off. Run 32 did that on a clean checkout of
-882acb7 and gave SIGNOFF PASS for kowari_dfe9-a and kowari_dfe9-b, and the
-release bars passed on both. Revision A's figures equal run 29's to the last
-digit, and revision B's equal those of its trial in run 30. The pictures
-are `make dfe9-image` on run 32's databases.
+cycles (17.19 Msym/s), in both outlines, with STATUS bit 6 (CLIPPED) and 92
+clusters of spare cells for later metal-only changes (doc/floorplan.rst,
+Spare cells). Its differences from the release are patches in
+`kowari_dfe9/`, applied by make to a copy of the released sources in
+`build/kowari_dfe9`, so the released block rebuilds exactly as released
+(`release/check.sh` in `make ci`). Its sign-off configuration is
+`signoff/kowari_dfe9.toml` (names `kowari_dfe9-a` and `-b`). `make
+dfe9-signoff` builds both revisions from a clean checkout and signs them off.
+Every figure here comes from run 37's `make dfe9-signoff` on the clean
+checkout of 00b4f67. The pictures are `make dfe9-image` on its databases.
 
-<img src="runs/images/routed_dfe9_a.png" width="320" alt="Routed kowari_dfe9 revision A, run 32"> <img src="runs/images/routed_dfe9_b.png" width="320" alt="Routed kowari_dfe9 revision B, run 32">
-
-### Release 1.2 (run 32)
-
-Every figure in this table comes from run 32, commit 882acb7.
+<img src="runs/images/routed_dfe9_run37_b.png" width="320" alt="Routed kowari_dfe9 revision B, run 37">
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| function | bench against the model | 12 nine-lane runs pass on the RTL; gate simulation passes on the synthesized and final netlists (24 items) | the same |
-| throughput | 8 cycles a symbol | 8.00 (bench run `workload`) | the same RTL |
-| coverage | 90% of lines and branches | 100% lines, 99.7% branches (309 of 310) | the same RTL |
-| mutants | 85% of all, 70% in control | 30 of 30; 20 of 20 in control | the same |
-| core clock, setup at slow | 137.5 MHz (7.2727 ns), 3% uncertainty, 5% OCV | +0.2757 ns | +0.2984 ns |
-| hold | no negative slack at any corner (50 ps) | +0.0300 ns at fast | +0.0337 ns at fast |
-| shift mode | 40 ns, 1.2 ns uncertainty | setup +2.473 ns, hold +0.0301 ns | setup +2.532 ns, hold +0.0337 ns |
-| slew, load, fanout | Liberty's and the SDC's | pass; worst slew 0.323 ns at the ring's A_WEN against 0.595 | pass; worst slew 0.298 ns at the ring's A_WEN |
-| SRAM input pin slew | the SRAM's Liberty (0.595 ns at slow) | at most 0.323 ns over the ten SRAMs (`make report-broadcast`) | at most 0.298 ns |
-| error broadcast | one branch for each of the nine lanes | nine branches, slew at most 0.241 ns, slack at least +5.045 ns | slew at most 0.262 ns, slack at least +5.130 ns |
-| clock slew, skew at port registers | slew 150 ps at typical; port registers within 3% of the period or 500 ps of the mean (0.5 ns on clk_core) | 85.7 ps; 0.123 ns on clk_core at slow | 72.8 ps; 0.199 ns |
-| utilization | 50% (A), 55% (B) of the free area | 49.9% (1,222,632 um2 of cells in 2,450,197 um2) | 55.0% (1,224,664 um2 of cells in 2,227,519 um2) |
-| die area | at most 3,789,297 um2 | 3,789,296 um2 (1,961.76 x 1,931.58 um bounding box) | the same bounding box |
-| scan | seven chains, one on the sample clock | 7 chains (6 of 1,112 to 1,113, 1 of 73) shift without error on the final netlist (`scripts/scan_shift.sh`) | the same chains, pass |
-| reset | no control output unknown after reset | four-state simulation passes on the RTL and the final netlist; no bank or clock gate pin has a flop with an asynchronously asserted reset in its cone (`make dfe9-checks`) | passes on the final netlist |
-| formal proofs | at nine lanes | preamble_tag and symbol_sum prove and cover pass (`make dfe9-checks`) | the same RTL |
-| routing, antennas, parasitics | clean | pass | pass |
-| DRC, LVS | clean, no waiver | pass (DRC with the extra rules, LVS) | pass (DRC with the extra rules, LVS) |
-| power | from the workload's activity | 199.2 mW: SRAMs 69.2, sequential 51.8, clock 44.7, combinational 33.5 | 200.2 mW: SRAMs 69.2, sequential 51.8, clock 45.6, combinational 33.6 |
-| static IR drop | 3% per rail | 0.185% (VDD), 0.082% (VSS) | 0.220% (VDD), 0.111% (VSS) |
-| equivalence, structure, crossings | proved | pass, the 76 gate copies on the error branches included | pass |
-| RTL against the final netlist | proved | pass, but not a full proof: 26 of 23,418 compare points (u_combine.sum_i and sum_q bits) rest on 20,000 random cycles | the same 26 points |
-| logic cells | 62,000 locked, the size check allows 1.5 times | 63,862; 6,750 registers; the size check passes | the same netlist |
-| revision B against A | same netlist, pins but the notch floor's kept | | [frozen] logic and ports pass; `make compare-revisions` passes |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | 19 items read back | 19 items read back |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
-| release bars | `signoff run --release` | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
+| sign-off | SIGNOFF PASS | not reached in run 37 (see below) | SIGNOFF PASS, 30 checks |
+| function | bench against the model | | 12 nine-lane runs pass on the RTL; gate simulation passes on the synthesized and final netlists (24 items); the three CLIPPED runs pass on the final netlist |
+| throughput | 8 cycles a symbol | | 8.00 (bench run `workload`) |
+| coverage, mutants | 90% of lines and branches; 85% of all, 70% in control | | 100% lines, 99.7% branches (315 of 316); 29 of 30, and 19 of 20 in control (mutant 7 and control mutant 110, proved equivalent in `tests/formal`, survive) |
+| core clock, setup at slow | 137.5 MHz (7.2727 ns), 3% uncertainty, 5% OCV | | +0.2196 ns |
+| hold | no negative slack at any corner (50 ps) | | +0.0308 ns at fast |
+| shift mode | 40 ns, 1.2 ns uncertainty | | setup +2.221 ns, hold +0.0308 ns |
+| slew, load, fanout | Liberty's and the SDC's | | pass; worst slew 0.302 ns at an SRAM pin against 0.595 |
+| clock slew, skew at port registers | slew 150 ps at typical; 0.5 ns on clk_core | | 109.6 ps; 0.219 ns at slow |
+| utilization | 55% of the free area (B), spares counted | | 55.6% of 2,274,906 um2 (1,264,933 um2 of cells; 54.4% without the 26,374 um2 of spares) |
+| die area | at most 3,863,000 um2 | | 3,842,144 um2 (1,989.12 x 1,931.58 um) |
+| scan | seven chains, one on the sample clock | | 7 chains (1,143, 1,144 x 5, 74) shift without error on the final netlist |
+| reset, floorplan, spares | | | four-state passes on the final netlist; floorplan and spare tile checks pass |
+| routing, antennas, parasitics, DRC, LVS | clean, no waiver | | pass (DRC with the extra rules, LVS) |
+| power | from the workload activity | | 204.6 mW: SRAMs 69.2, sequential 52.9, clock 48.4, combinational 34.0 |
+| static IR drop | 3% per rail | | 0.112% (VDD), 0.216% (VSS) |
+| equivalence, structure, crossings | proved | | pass |
+| RTL against the final netlist | proved | | pass, but not a full proof: 26 of 23,433 compare points rest on 20,000 random cycles |
+| logic cells | 62,000 locked, the size check allows 1.5 times | | 64,919 logic cells, 6,753 registers; the size check passes |
+| formal proofs, reset cone | at nine lanes | preamble_tag and symbol_sum prove and cover pass; the reset cone passes (132 pin groups) (`make dfe9-checks`, on the same RTL in a working copy) | the same RTL |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | | 19 items read back |
 
-### Base with spare cells (run 33)
+Revision A of the derivative did not reach its sign-off in run 37: its
+ECO rounds ran from about 02:00 and were still in the third round at 05:20, and the session could not hold
+its sign-off (about 70 minutes) after them, so it stays open with the
+comparison of the revisions and the run of `make dfe9-signoff` as one
+target. The memory peak of run 37 was 46.3 GB of the machine's 48.3 GB, at
+04:15, when two sign-off runs (released revision A and the derivative's
+revision B) ran side by side beside the derivative's ECO round. The targets
+themselves never run two sign-offs at once. One sign-off beside three flow
+runs peaked at 30.9 GB (runs/37).
 
-Since release 1.2 the derivative's base holds 92 clusters of spare cells,
-1,748 cells and 26,374 um2, so that a late change can be made in metal alone
-(doc/floorplan.rst, Spare cells). The outline is 27.36 um wider, so that the
-cells with the spares fill 50% of the free area, and revision B's strip is
-94 rows deep. Run 33 built both revisions from synthesis in one build copy of
-d05bed5 and signed them off as `kowari_dfe9-base-a` and `kowari_dfe9-base-b`,
-with the project's checks, the views and the revision comparison. Every
-figure here comes from run 33; run 36, release 1.3 from a clean checkout,
-rebuilt both bases byte for byte and gave the same recorded figures. The
-last column gives what the spares and the new outline cost against release
-1.2 (run 32), revision A, then B.
+### Earlier layouts of the derivative
 
-<img src="runs/images/routed_dfe9_base_a.png" width="320" alt="Routed kowari_dfe9 base, revision A, run 33"> <img src="runs/images/routed_dfe9_base_b.png" width="320" alt="Routed kowari_dfe9 base, revision B, run 33">
-
-| figure | revision A | revision B | against run 32 |
-|---|---|---|---|
-| sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | the same |
-| setup at slow (func) | +0.3406 ns | +0.2872 ns | +0.065 / -0.011 ns |
-| hold at fast | +0.0324 ns | +0.0279 ns | +0.002 / -0.006 ns |
-| shift mode, setup and hold | +2.471 / +0.0324 ns | +2.638 / +0.0279 ns | about the same |
-| worst slew, SRAM input pins | 0.288 ns, ring A_MEN | 0.305 ns, symbol lane 5 B_MEN | -0.035 / +0.007 ns |
-| error broadcast, worst slack | +5.041 ns | +5.066 ns | -0.004 / -0.064 ns |
-| clock slew at typical | 78.8 ps | 86.1 ps | -6.9 / +13.3 ps |
-| clk_core port register skew at slow (limit 0.5 ns) | 0.378 ns | 0.115 ns | +0.255 / -0.084 ns |
-| cells, spares included | 1,261,917 um2 | 1,261,629 um2 | +39,285 / +36,965 um2 |
-| spare cells | 26,376 um2, 2.1% of the cells | 26,374 um2 | new |
-| utilization of the free area | 50.4% of 2,502,424 um2 (49.4% without spares) | 55.5% of 2,274,906 um2 (54.3%) | +0.5 / +0.5 points |
-| die bounding box (goal at most 3,863,000 um2) | 3,842,144 um2, 1,989.12 x 1,931.58 um | the same | +52,848 um2 |
-| power at the workload | 204.5 mW, clock 48.4 mW | 204.5 mW, clock 48.4 mW | +5.3 / +4.3 mW; clock +3.7 / +2.8 mW |
-| static IR drop, VDD and VSS | 0.112% and 0.144% | 0.135% and 0.484% | below 0.5% on both |
-| scan chains | 6 of 1,143 or 1,144 flops and 1 of 73, shift without error | the same chains, pass | 184 spare flops more |
-| spare tiles | 92 clusters, every tile within its planned distance (worst 158.0 um) | the same | new (`make check-spares`) |
-| RTL against the final netlist | pass; 26 of 23,418 points rest on random cycles | the same | the same |
-| four-state, floorplan, views, revisions | pass; 19 view items read back; REVISIONS PASS | pass; 19 items | the same |
-
-The spare flops stand on the clk_core tree as sinks, which costs about 3 mW of
-clock power, and the larger outline and the spares' tie and chain nets take
-3.4% (A) and 2.3% (B) more wire. Revision A's port register skew rose
-because the register port's reg_rdata[4] is clocked 0.38 ns after the mean,
-within the 0.5 ns limit.
-
-### Metal-only change: STATUS bit 6 (release 1.3, run 36)
-
-STATUS bit 6, CLIPPED (doc/interface.rst), is the first late change, made on
-each revision's signed-off base with spare cells alone (doc/floorplan.rst,
-Metal-only change). Its RTL is `kowari_dfe9/eco/rtl.patch`, its patch lists
-`kowari_dfe9/eco/clipped_a.tcl` and `clipped_b.tcl`, and its sign-off
-configuration `signoff/kowari_dfe9_eco.toml` (names `kowari_dfe9-eco-a` and
-`-b`, the same limits, a [frozen] table against the base with base_layers,
-pins and outline kept). `make dfe9-eco-signoff` (at commit 6a2f795) builds and signs off both
-revisions from the base's final databases. The new tests are three cases of
-their own (tests/cases/kowari_dfe9_clipped). The command allows twelve bench
-runs and the locked runs fill them, so the three run as an extra bench in
-coverage and mutants, and `kowari_dfe9/eco/clip_netlist.sh` runs them on a
-netlist in place of the command's gate simulation.
-
-Run 34's first try failed on antennas, and run 35 found why: the stage
-checked only the nets it touched, while the router had moved a neighbour,
-and jumper insertion does nothing on a block whose other nets hold detailed
-wires. The stage now checks every net, and the lists keep long new nets off
-the gates that would see them alone (runs/35). The figures below come from
-run 36, release 1.3 from one clean checkout of 6a2f795, whose databases are
-run 35's byte for byte. The sign-off row is run 35's `--record` run, with
-the kit's extra DRC rules, and run 36 signed them off with the release bars.
-The last column gives the change against the base of the same run, revision
-A, then B. The used spare cells are marked in magenta.
-
-<img src="runs/images/routed_dfe9_eco_a.png" width="320" alt="Routed kowari_dfe9 after the metal-only change, revision A, run 36"> <img src="runs/images/routed_dfe9_eco_b.png" width="320" alt="Routed kowari_dfe9 after the metal-only change, revision B, run 36">
-
-| figure | revision A | revision B | against the base |
-|---|---|---|---|
-| sign-off (run 35) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | the same |
-| release bars (`signoff run --release`) | SIGNOFF PASS, 31 checks, 16 of 16 recorded figures equal | SIGNOFF PASS, 31 checks, 16 of 16 | the base the same |
-| frozen against the base | base layers, pins and outline unchanged; 0 cells added, removed, resized or moved; 52 nets routed again, 6 of them untouched neighbours | the same; 46 nets, 7 untouched | new |
-| equivalence with the resynthesized RTL, RTL against the final netlist | pass; 26 of 23,421 points rest on random cycles | the same | 3 points more, the new flop's |
-| setup at slow (func) | +0.3405 ns | +0.2425 ns | -0.0001 / -0.0447 ns |
-| slicer step, setup at slow | +0.474 ns | +0.242 ns | -0.069 / -0.219 ns |
-| sticky flop's D, setup at slow and hold at fast | +1.036 / +0.583 ns | +0.896 / +0.540 ns | new |
-| reg_rdata[6] from the registers, setup at slow | +2.693 ns | +3.225 ns | -1.203 / -1.193 ns |
-| hold at fast | +0.0324 ns | +0.0279 ns | the same |
-| shift mode, setup and hold | +1.652 / +0.0324 ns (reg_addr to reg_rdata[6]) | +2.035 / +0.0279 ns | -0.819 / -0.603 ns setup |
-| spare cells used | 14, in clusters 39, 55, 47 and 59 | 13, in clusters 39, 55, 60, 47 and 23 | of 1,748 |
-| longest new nets | the sticky bit and the hold path, about 1.4 mm each, mostly on Metal4 | the same, 1.4 and 1.3 mm | |
-| wire | 3,328,860 um | 3,332,630 um | +5,390 / +4,950 um |
-| antennas, DRC, LVS | pass | pass | the same |
-| power at the workload | 204.5 mW, clock 48.5 mW | 204.5 mW, clock 48.4 mW | +0.01 mW |
-| static IR drop, VDD and VSS | 0.112% and 0.144% | 0.135% and 0.484% | the same |
-| CLIPPED runs on the final netlist | 3 of 3 pass | 3 of 3 pass | each fails on the base |
-| scan, four-state, floorplan, spares, views | pass; 19 view items read back | pass; 19 items | the same |
-| ECO stage, four threads | 19 min (12 min 39 s of detailed routing), then 6 min of final report and GDS | 19 min (12 min 39 s), then 5 min | |
+Release 1.2 (run 32, 882acb7) signed off the derivative without spares.
+Release 1.3 (runs 33 to 36, flow commit 6a2f795) added the spare clusters in
+a wider outline and then STATUS bit 6 in metal only, on each revision's
+signed-off base. The metal-only change's RTL, patch lists, stage, screening
+and paths reports stay in `kowari_dfe9/eco/`, with its sign-off
+configuration `signoff/kowari_dfe9_eco.toml`. They are outside the build and
+CI and run at commit 6a2f795 (`make dfe9-signoff`, then `make
+dfe9-eco-signoff`), since the derivative now carries CLIPPED in its RTL and
+needs no metal-only change. Their figures are in runs/33 to runs/36.
 
 ## Status
 
 - Closed: the specification, interface and review table (R1 to R27); the
-  bit-exact model and its cases; the RTL, frozen at 0c1252e; the
-  self-checking bench with coverage and mutants in CI; constraints by mode;
-  the floorplan in the outline of the frozen RTL; placement with each bank's
-  port registers fixed in front of its pins and the error broadcast built as
-  a planned tree (runs/17); timing repair on the global routes and an ECO in
-  three rounds, all timed with sign-off's parasitic corners; fill with decap
-  cells (runs/16); the hand-off views of both revisions and their read-back
-  check; the integration notes (doc/integration.rst); releases 1.1 and 1.2
-  with both revisions signed off.
-- Revision B: signed off from revision A's scan netlist in its smaller
-  outline (runs/18). The ECO gives no clock buffer to a lane clock gate, and
-  a net whose extracted network leaves a pin out is routed again.
-- Open: nothing in signoff/pending. Known weaknesses, none of them a miss:
-  - the rtl check's undecided compare points above rest on random cycles,
-    not on a proof;
-  - the error broadcast's branches in the lanes span up to 880 um, because
-    the update products of a lane are spread that far, and they set revision
-    A's worst path (+0.114 ns);
-  - the ECO's split rule can put a second buffer beside an earlier split
-    buffer in a later round, which leaves the long wire as it was, so
-    revision A's last load miss took one round more (runs/17, runs/18);
-  - why the extractor left one routed pin of net15525 apart in run 17 was
-    not found; the ECO now routes such a net again;
-  - control mutants 99 and 106 survive the bench, and only the project's
-    own proofs show them equivalent; the command proved 106 in run 17, in
-    one of run 19's four sign-off runs and in all four of run 32's, but
-    not in the others.
-- Nine-lane derivative `kowari_dfe9`: both revisions are signed off from
-  one clean checkout (run 32), from its specification, bench, cases,
-  coverage and mutants through the ten-SRAM floorplan, placement, routing,
-  the ECO and the project's own checks at nine lanes (runs 20 to 32).
-  Registers whose input logic is slow and whose output has time to spare are
-  moved onto their logic before setup repair at placement (run 28). Revision
-  B is built from revision A's scan netlist in the outline less the
-  aligner's strip (runs 30 and 32). The derivative's ECO reads the flow
-  constraints once per round, since reading them over the written ones left
-  freed input delays in the timer, which crashed it in run 31. Known
-  weaknesses, none of them a miss:
-  - the rtl check's 26 undecided compare points rest on random cycles;
-  - the sample lanes 1 and 2 share a channel that holds less than half of
-    their logic, so most of it stands in the spine (doc/floorplan.rst);
-  - revision B's timing-driven global placement reports a worst slack of
-    0, so it may weight no net;
+  bit-exact model and its cases; the RTL, frozen at 00b4f67 since the halt
+  crossings were mended; the self-checking bench with coverage and mutants
+  in CI, and the directed bench of the halt crossings at both lane counts;
+  constraints by mode; the floorplan; placement with each bank's port
+  registers fixed in front of its pins and the error broadcast built as a
+  planned tree; timing repair on the global routes and the ECO in three
+  rounds; the hand-off views and their read-back check; the integration
+  notes (doc/integration.rst).
+- Release 1.4 (run 37): both revisions of the released block and revision B
+  of the derivative give SIGNOFF PASS on the mended RTL. Open: the
+  derivative's revision A (sign-off, checks, views), the comparison of its
+  revisions, one whole run of `make dfe9-signoff` with its memory peak, and
+  the release bars of release 1.4.
+- Known weaknesses, none of them a miss:
+  - the halt crossings: a waiting ARM takes effect 8 to 11 clk_core edges
+    after the halt, so STATUS still shows HALTED for that long after the
+    ARM's acknowledge; HALTED is set one edge before OVERFLOW, so a STATUS
+    read acknowledged on that edge returns 0x0001; in the two edges between
+    the fall of rst_smp_n and the halt the sequencer can count a header or a
+    reference that the port refused, which the halt then discards;
+  - mutant 6 at six lanes (7 at nine), the output reset released one edge
+    early, survives: since the sequencer halts on the third edge it changes
+    the outputs only for a reset pulse shorter than the two-period minimum;
+  - control mutant 98 survives the bench, and only the project's own proofs
+    show it equivalent (`tests/formal`; it was numbered 99 before the RTL
+    change); mutant 105 was set aside by the command's rule in the sign-off
+    runs;
+  - the rtl check's undecided compare points rest on random cycles, not on
+    a proof;
+  - the halt crossings bench needs Verilator 5.046 first on PATH, because
+    5.032 cannot read the kit's cell models;
+  - why OpenROAD stopped with ORD-2008 on 138f10e's netlist was not found;
   - in the released block, the flow's last report, the project's reports on
-    routed databases and the ECO still read the flow constraints over a
-    written SDC, the pattern that crashed run 31's ECO (the derivative's
-    read them once since run 33). The released ECO
-    crashed once in the same arrival search, on fourteen threads (run 10),
-    and none of them has crashed since;
-  - the IR figure is static, with ideal supplies at the TopMetal1 pins.
-- Spare cells and the metal-only change: the derivative's base with 92
-  spare clusters and both ECO'd revisions with STATUS bit 6 are signed off
-  with the same locked limits (release 1.3, run 36). The derivative's final
-  report and its reports on routed databases read the flow constraints
-  once; the released block's scripts stay as released, so that weakness
-  stays listed there. Known weaknesses of the change:
-  - the stage cannot repair an antenna violation, since jumper insertion
-    needs a block without detailed wires and a diode is a new cell; the
-    patch list must avoid it, and the screen on the global routes missed
-    one case that detailed routing made (runs/35);
-  - revision A keeps the reset event's select within the antenna limit by
-    the gate area of a spare NAND2 input that drives nothing;
-  - the tap on the fit tests costs revision B's slicer step 0.219 ns, which
-    makes it the block's worst path (+0.242 ns);
-  - the spare clusters hold no antenna diode;
+    routed databases and the ECO read the flow constraints over a written
+    SDC, the pattern that crashed the derivative's ECO in run 31 (the
+    derivative reads them once);
+  - in the derivative, sample lanes 1 and 2 share a channel that holds less
+    than half of their logic, so most of it stands in the spine
+    (doc/floorplan.rst), and the spare clusters hold no antenna diode;
   - the CLIPPED runs are an extra bench, so the command's bench check and
-    gate simulation leave them out, and `clip_netlist.sh` stands in.
+    gate simulation leave them out, and `kowari_dfe9/clip_netlist.sh` runs
+    them on the final netlists instead;
+  - the IR figure is static, with ideal supplies at the TopMetal1 pins.
 - Build the views with `make views REV=a` and `make views REV=b` after
-  `make signoff` (or after the revision's `make gds`).
-- `make signoff` runs both revisions side by side on seven threads each; on
-  15 cores run 18 took 2 hours 41 minutes. `make dfe9-signoff` took 1 hour
-  34 minutes for revision A alone on eight threads (run 29). In run 32 both
-  targets ran side by side on 15 cores and took 1 hour 55 minutes and 3
-  hours 15 minutes. Three sign-off runs at once took up to 44 GB of the
-  machine's 47 GB, and three beside a routing run ran out of memory.
-  `make ci` took 10 min 31 s on a clean clone of 496c91a with an empty
-  HOME. Flat timing across a hierarchy does not apply: the block is one
-  flat level.
+  `make signoff` (or after the revision's `make gds`). Flat timing across a
+  hierarchy does not apply: the block is one flat level.
 
 ## Layout of the repository
 
