@@ -16,9 +16,10 @@ floor.
 
 ## Targets and results
 
-Release 1.4 signs off both revisions of this block and both revisions of
-the nine-lane derivative below, with the halt crossings between clk_core and
-clk_smp mended in the RTL of both (doc/verification.rst, Halt crossings).
+Release 1.4 signs off both revisions of this block and revision B of the
+nine-lane derivative below, with the halt crossings between clk_core and
+clk_smp mended in the RTL of both; the derivative's revision A is not signed
+off yet (doc/verification.rst, Halt crossings).
 Every figure below comes from run 37, one `make signoff` on a clean checkout
 of commit 00b4f67 with an empty HOME and the locked limits beside it
 (runs/37), beside `make dfe9-signoff` in the same checkout: both revisions
