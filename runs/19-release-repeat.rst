@@ -1,6 +1,6 @@
-=====================================
+======================================
 Run 19: release 1.1 from a clean clone
-=====================================
+======================================
 
 Run 18's build folder was lost with its machine before the release bars
 (``signoff run --release``) had ended. This run repeats ``make signoff`` on a

@@ -1,6 +1,6 @@
-=============================================
+==============================================
 Run 27: kowari_dfe9, first detailed route of A
-=============================================
+==============================================
 
 Run 25's database (flow 943238e, the same figures from 9b00e85) was taken on
 from its global routes through detailed routing, antenna repair, filler

@@ -1,6 +1,6 @@
-=================================================
+===================================================
 Run 28: kowari_dfe9, registers at their logic's end
-=================================================
+===================================================
 
 Run 25's worst endpoints were registers that global placement had drawn
 toward their loads, away from the logic that feeds them. The feedback lanes'

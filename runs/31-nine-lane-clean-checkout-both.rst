@@ -1,6 +1,6 @@
-==================================================
+===================================================
 Run 31: kowari_dfe9, both revisions, clean checkout
-==================================================
+===================================================
 
 ``make dfe9-signoff`` for both revisions on a clean clone of commit 8971e43,
 with an empty HOME: revision A on eight threads and revision B on six, side

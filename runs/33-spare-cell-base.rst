@@ -1,6 +1,6 @@
-=============================================
+==============================================
 Run 33: kowari_dfe9, the base with spare cells
-=============================================
+==============================================
 
 The derivative's base gains 92 clusters of spare cells (Floorplan and
 clocking, Spare cells), in an outline 57 sites wider (4,104 sites) so that the

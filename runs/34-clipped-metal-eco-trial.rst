@@ -1,6 +1,6 @@
-=========================================================
+==========================================================
 Run 34: kowari_dfe9, STATUS bit 6 in metal only, first try
-=========================================================
+==========================================================
 
 The first late change, STATUS bit 6 (CLIPPED), was made on run 33's signed-off
 base of each revision with spare cells alone (``make dfe9-eco-gds-a`` and

@@ -1,6 +1,6 @@
-=====================================================================
+=======================================================================
 Run 35: kowari_dfe9, STATUS bit 6 in metal only, antennas and the lists
-=====================================================================
+=======================================================================
 
 Run 34 left both ECO'd revisions short of sign-off on antennas alone:
 revision A's stage stopped on the reset event's new net (ratio 265 on

@@ -78,7 +78,7 @@ run what                           stage      WNS (ns) TNS (ns) hold (ns) overfl
 33  dfe9 base with spares, A       sign-off   +0.341   0        +0.032    0        0      1,261,917
 33  dfe9 base with spares, B       sign-off   +0.287   0        +0.028    0        0      1,261,629
 34  CLIPPED metal ECO, A           det. route not read not read not read  not run  ant. 1 not recorded
-34  CLIPPED metal ECO, B           sign-off   see rec. 0        see rec.  not run  see rec 1,261,629
+34  CLIPPED metal ECO, B           sign-off   +0.243   0        +0.028    not run  ant. 1 1,261,629
 35  ECO B, clusters 60             det. route not read not read not read  0        ant. 1 not recorded
 35  ECO B, read mux in 23          det. route not read not read not read  0        ant. 1 not recorded
 35  CLIPPED metal ECO, A           sign-off   +0.340   0        +0.032    0        0      1,261,917
