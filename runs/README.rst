@@ -92,6 +92,8 @@ run what                           stage      WNS (ns) TNS (ns) hold (ns) overfl
 37  release 1.4, B                 sign-off   +0.405   0        +0.035    0        0      949,956
 37  release 1.4, dfe9 A            global rt. -0.151   not read not read  0        none   not recorded
 37  release 1.4, dfe9 B            sign-off   +0.220   0        +0.031    0        0      1,264,933
+38  release 1.4, dfe9 A            sign-off   +0.294   0        +0.030    0        0      1,269,296
+38  release 1.4, dfe9 B, again     sign-off   +0.220   0        +0.031    0        0      1,264,933
 === ============================== ========== ======== ======== ========= ======== ====== ============
 
 DRC is the detailed router's own count; it is not counted before detailed
@@ -152,3 +154,6 @@ lists for revision B that stopped on an antenna violation of a new net, and
 both revisions' sign-off on run 33's bases (runs/35).
 Run 36's rows are release 1.3 from one clean checkout: both bases and both
 ECO'd revisions (runs/36).
+Run 38's rows are the sign-offs that ended run 37's ``make dfe9-signoff`` on
+run 37's derivative databases; revision B's figures equal run 37's
+(runs/38).

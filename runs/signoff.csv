@@ -28,19 +28,19 @@ kowari_dfe-b,synth_cells,104363
 kowari_dfe-b,timed_endpoints,23659
 kowari_dfe-b,wire_length_um,2.77787e+06
 kowari_dfe9-a,bench_cycles_per_symbol,8
-kowari_dfe9-a,cell_area_um2,1.22263e+06
-kowari_dfe9-a,core_area_um2,3.70815e+06
-kowari_dfe9-a,die_area_um2,3.7893e+06
-kowari_dfe9-a,excepted_endpoints,1896
+kowari_dfe9-a,cell_area_um2,1.2693e+06
+kowari_dfe9-a,core_area_um2,3.76038e+06
+kowari_dfe9-a,die_area_um2,3.84214e+06
+kowari_dfe9-a,excepted_endpoints,2534
 kowari_dfe9-a,exceptions,10
-kowari_dfe9-a,hold_slack_ns,0.03003
+kowari_dfe9-a,hold_slack_ns,0.030087
 kowari_dfe9-a,max_delays_ns,7
 kowari_dfe9-a,period_ns,7.2727
-kowari_dfe9-a,power_mw,199.197
-kowari_dfe9-a,setup_slack_ns,0.275672
-kowari_dfe9-a,synth_cells,131982
-kowari_dfe9-a,timed_endpoints,29522
-kowari_dfe9-a,wire_length_um,3.21347e+06
+kowari_dfe9-a,power_mw,204.307
+kowari_dfe9-a,setup_slack_ns,0.294349
+kowari_dfe9-a,synth_cells,134104
+kowari_dfe9-a,timed_endpoints,30287
+kowari_dfe9-a,wire_length_um,3.326e+06
 kowari_dfe9-b,bench_cycles_per_symbol,8
 kowari_dfe9-b,cell_area_um2,1.26493e+06
 kowari_dfe9-b,core_area_um2,3.76038e+06

@@ -16,11 +16,10 @@ floor.
 
 ## Targets and results
 
-Release 1.4 signs off both revisions of this block and revision B of the
-nine-lane derivative below, with the halt crossings between clk_core and
-clk_smp mended in the RTL of both; the derivative's revision A is not signed
-off yet (doc/verification.rst, Halt crossings).
-Every figure below comes from run 37, one `make signoff` on a clean checkout
+Release 1.4 signs off both revisions of this block and of the nine-lane
+derivative below, with the halt crossings between clk_core and clk_smp
+mended in the RTL of both (doc/verification.rst, Halt crossings). Every
+figure below comes from run 37, one `make signoff` on a clean checkout
 of commit 00b4f67 with an empty HOME and the locked limits beside it
 (runs/37), beside `make dfe9-signoff` in the same checkout: both revisions
 give SIGNOFF PASS with 30 checks each and signoff/pending empty, and the
@@ -64,11 +63,11 @@ made in earlier working copies and are not carried with this repository.
 | 1.1 | 2ee94ec (records from 7fd8b5c on) | 18, 19 | SIGNOFF PASS (30 checks; release bars 31) | SIGNOFF PASS (30 checks; release bars 31) |
 | 1.2 | 882acb7 (records after it) | 32 | SIGNOFF PASS (30 checks; release bars 31), and kowari_dfe9 the same | SIGNOFF PASS (30 checks; release bars 31), and kowari_dfe9 the same |
 | 1.3 | 6a2f795 (bases built from 08d6b08, whose base sources are the same; records after it) | 36 | kowari_dfe9 base and ECO'd with STATUS bit 6: SIGNOFF PASS (30 checks; release bars 31 each); the released block unchanged (`release/check.sh`) | the same |
-| 1.4 | 00b4f67 (records after it) | 37 | SIGNOFF PASS (30 checks); kowari_dfe9-a not signed off in run 37 | SIGNOFF PASS (30 checks), and kowari_dfe9-b the same |
+| 1.4 | 00b4f67 (records after it) | 37, 38 | SIGNOFF PASS (30 checks; release bars 31), and kowari_dfe9 the same | SIGNOFF PASS (30 checks; release bars 31), and kowari_dfe9 the same |
 
 Release 1.4 changes the RTL of both levels, so every level was laid out
-again from synthesis. The release bars (`signoff run --release`) were not
-run on release 1.4's databases.
+again from synthesis. The release bars (`signoff run --release`) passed on
+all four of its databases in run 38.
 
 The lane count chosen at the first synthesis is six (runs/01), so the core
 clock is 117.5 MHz and a symbol takes 12 cycles, as the requirements allow for
@@ -87,44 +86,46 @@ Spare cells). Its differences from the release are patches in
 (`release/check.sh` in `make ci`). Its sign-off configuration is
 `signoff/kowari_dfe9.toml` (names `kowari_dfe9-a` and `-b`). `make
 dfe9-signoff` builds both revisions from a clean checkout and signs them off.
-Every figure here comes from run 37's `make dfe9-signoff` on the clean
-checkout of 00b4f67. The pictures are `make dfe9-image` on its databases.
+Both layouts come from run 37's `make dfe9-signoff` on the clean checkout
+of 00b4f67. Run 38 ended the same target on the same checkout, brought to
+81f5ae3 with unchanged flow inputs, and every figure here comes from its
+sign-offs and checks. The pictures are `make dfe9-image` on the databases.
 
-<img src="runs/images/routed_dfe9_run37_b.png" width="320" alt="Routed kowari_dfe9 revision B, run 37">
+<img src="runs/images/routed_dfe9_run37_a.png" width="240" alt="Routed kowari_dfe9 revision A, run 37"> <img src="runs/images/routed_dfe9_run37_b.png" width="240" alt="Routed kowari_dfe9 revision B, run 37">
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | not reached in run 37 (see below) | SIGNOFF PASS, 30 checks |
-| function | bench against the model | | 12 nine-lane runs pass on the RTL; gate simulation passes on the synthesized and final netlists (24 items); the three CLIPPED runs pass on the final netlist |
-| throughput | 8 cycles a symbol | | 8.00 (bench run `workload`) |
-| coverage, mutants | 90% of lines and branches; 85% of all, 70% in control | | 100% lines, 99.7% branches (315 of 316); 29 of 30, and 19 of 20 in control (mutant 7 and control mutant 110, proved equivalent in `tests/formal`, survive) |
-| core clock, setup at slow | 137.5 MHz (7.2727 ns), 3% uncertainty, 5% OCV | | +0.2196 ns |
-| hold | no negative slack at any corner (50 ps) | | +0.0308 ns at fast |
-| shift mode | 40 ns, 1.2 ns uncertainty | | setup +2.221 ns, hold +0.0308 ns |
-| slew, load, fanout | Liberty's and the SDC's | | pass; worst slew 0.302 ns at an SRAM pin against 0.595 |
-| clock slew, skew at port registers | slew 150 ps at typical; 0.5 ns on clk_core | | 109.6 ps; 0.219 ns at slow |
-| utilization | 55% of the free area (B), spares counted | | 55.6% of 2,274,906 um2 (1,264,933 um2 of cells; 54.4% without the 26,374 um2 of spares) |
-| die area | at most 3,863,000 um2 | | 3,842,144 um2 (1,989.12 x 1,931.58 um) |
-| scan | seven chains, one on the sample clock | | 7 chains (1,143, 1,144 x 5, 74) shift without error on the final netlist |
-| reset, floorplan, spares | | | four-state passes on the final netlist; floorplan and spare tile checks pass |
-| routing, antennas, parasitics, DRC, LVS | clean, no waiver | | pass (DRC with the extra rules, LVS) |
-| power | from the workload activity | | 204.6 mW: SRAMs 69.2, sequential 52.9, clock 48.4, combinational 34.0 |
-| static IR drop | 3% per rail | | 0.112% (VDD), 0.216% (VSS) |
-| equivalence, structure, crossings | proved | | pass |
-| RTL against the final netlist | proved | | pass, but not a full proof: 26 of 23,433 compare points rest on 20,000 random cycles |
-| logic cells | 62,000 locked, the size check allows 1.5 times | | 64,919 logic cells, 6,753 registers; the size check passes |
-| formal proofs, reset cone | at nine lanes | preamble_tag and symbol_sum prove and cover pass; the reset cone passes (132 pin groups) (`make dfe9-checks`, on the same RTL in a working copy) | the same RTL |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | | 19 items read back |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
+| function | bench against the model | 12 nine-lane runs pass on the RTL; gate simulation passes on the synthesized and final netlists (24 items); the three CLIPPED runs pass on the final netlist | 12 nine-lane runs pass on the RTL; gate simulation passes on the synthesized and final netlists (24 items); the three CLIPPED runs pass on the final netlist |
+| throughput | 8 cycles a symbol | 8.00 (bench run `workload`) | 8.00 (bench run `workload`) |
+| coverage, mutants | 90% of lines and branches; 85% of all, 70% in control | 100% lines, 99.7% branches (315 of 316); 29 of 30 (mutant 7 survives), and 20 of 20 in control, the command proving 2 more equivalent | 100% lines, 99.7% branches (315 of 316); 29 of 30 (mutant 7 survives), and 20 of 20 in control, the command proving 2 more equivalent |
+| core clock, setup at slow | 137.5 MHz (7.2727 ns), 3% uncertainty, 5% OCV | +0.2944 ns | +0.2196 ns |
+| hold | no negative slack at any corner (50 ps) | +0.0301 ns at fast | +0.0308 ns at fast |
+| shift mode | 40 ns, 1.2 ns uncertainty | setup +2.250 ns, hold +0.0301 ns | setup +2.221 ns, hold +0.0308 ns |
+| slew, load, fanout | Liberty's and the SDC's | pass; worst slew 0.309 ns at an SRAM pin against 0.595 | pass; worst slew 0.302 ns at an SRAM pin against 0.595 |
+| clock slew, skew at port registers | slew 150 ps at typical; 0.5 ns on clk_core | 74.4 ps; 0.125 ns at slow | 109.5 ps; 0.219 ns at slow |
+| utilization | 50% (A) and 55% (B) of the free area, spares counted | 50.7% of 2,502,424 um2 (1,269,296 um2 of cells; 49.7% without the 26,376 um2 of spares) | 55.6% of 2,274,906 um2 (1,264,933 um2 of cells; 54.4% without the 26,374 um2 of spares) |
+| die area | at most 3,863,000 um2 | 3,842,144 um2 (1,989.12 x 1,931.58 um) | 3,842,144 um2 (1,989.12 x 1,931.58 um) |
+| scan | seven chains, one on the sample clock | 7 chains (1,143, 1,144 x 5, 74) shift without error on the final netlist | 7 chains (1,143, 1,144 x 5, 74) shift without error on the final netlist |
+| reset, floorplan, spares | | four-state passes on the final netlist; floorplan and spare tile checks pass | four-state passes on the final netlist; floorplan and spare tile checks pass |
+| routing, antennas, parasitics, DRC, LVS | clean, no waiver | pass (DRC with the extra rules, LVS) | pass (DRC with the extra rules, LVS) |
+| power | from the workload activity | 204.3 mW: SRAMs 69.2, sequential 53.0, clock 48.1, combinational 34.0 | 204.6 mW: SRAMs 69.2, sequential 52.9, clock 48.4, combinational 34.0 |
+| static IR drop | 3% per rail | 0.121% (VDD), 0.382% (VSS) | 0.112% (VDD), 0.216% (VSS) |
+| equivalence, structure, crossings | proved | pass | pass |
+| RTL against the final netlist | proved | pass, but not a full proof: 26 of 23,433 compare points rest on 20,000 random cycles | pass, but not a full proof: 26 of 23,433 compare points rest on 20,000 random cycles |
+| logic cells | 62,000 locked, the size check allows 1.5 times | 64,919 logic cells, 6,753 registers; the size check passes | 64,919 logic cells, 6,753 registers; the size check passes |
+| formal proofs, reset cone | at nine lanes | preamble_tag and symbol_sum prove and cover pass; the reset cone passes (132 pin groups) (`make dfe9-checks` in the target) | the same RTL |
+| revision B against A | same netlist, pins but the notch floor's kept | | [frozen] logic and ports pass; `make compare-revisions` passes |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | 19 items read back | 19 items read back |
 
-Revision A of the derivative did not reach its sign-off in run 37: its
-ECO rounds ran from about 02:00 and were still in the third round at 05:20, and the session could not hold
-its sign-off (about 70 minutes) after them, so it stays open with the
-comparison of the revisions and the run of `make dfe9-signoff` as one
-target. The memory peak of run 37 was 46.3 GB of the machine's 48.3 GB, at
-04:15, when two sign-off runs (released revision A and the derivative's
-revision B) ran side by side beside the derivative's ECO round. The targets
-themselves never run two sign-offs at once. One sign-off beside three flow
-runs peaked at 30.9 GB (runs/37).
+`make dfe9-signoff` runs one sign-off at a time. In run 38 its own
+processes peaked at 23.7 GB, in revision B's LVS. Its flow stages had ended
+in run 37, so run 38 does not hold revision A's sign-off beside revision
+B's routing, as the target does on an empty build. The flow's logs give
+under 5 GB for each detailed route and under 13.3 GB for an ECO round, so the
+overlap stays below 37 GB of the machine's 48.3 GB (runs/38). Run 37
+peaked at 46.3 GB when two sign-offs were started side by side by hand,
+outside the targets' order.
 
 ### Earlier layouts of the derivative
 
@@ -149,11 +150,13 @@ needs no metal-only change. Their figures are in runs/33 to runs/36.
   planned tree; timing repair on the global routes and the ECO in three
   rounds; the hand-off views and their read-back check; the integration
   notes (doc/integration.rst).
-- Release 1.4 (run 37): both revisions of the released block and revision B
-  of the derivative give SIGNOFF PASS on the mended RTL. Open: the
-  derivative's revision A (sign-off, checks, views), the comparison of its
-  revisions, one whole run of `make dfe9-signoff` with its memory peak, and
-  the release bars of release 1.4.
+- Release 1.4 (runs 37 and 38): both revisions of the released block and of
+  the derivative give SIGNOFF PASS on the mended RTL, with their checks,
+  views and release bars, and both comparisons of the revisions pass. Not
+  done: one run of `make dfe9-signoff` from an empty build folder to its end
+  in a single start (run 38 ended run 37's start of it). On an empty build
+  the target takes about eight and a half hours, most of it revision A's
+  detailed route and ECO.
 - Known weaknesses, none of them a miss:
   - the halt crossings: a waiting ARM takes effect 8 to 11 clk_core edges
     after the halt, so STATUS still shows HALTED for that long after the
@@ -183,7 +186,10 @@ needs no metal-only change. Their figures are in runs/33 to runs/36.
   - the CLIPPED runs are an extra bench, so the command's bench check and
     gate simulation leave them out, and `kowari_dfe9/clip_netlist.sh` runs
     them on the final netlists instead;
-  - the IR figure is static, with ideal supplies at the TopMetal1 pins.
+  - the IR figure is static, with ideal supplies at the TopMetal1 pins;
+  - the ECO always runs three rounds: in the derivative's revision A the
+    second and third changed no figure and took about an hour each
+    (runs/38).
 - Build the views with `make views REV=a` and `make views REV=b` after
   `make signoff` (or after the revision's `make gds`). Flat timing across a
   hierarchy does not apply: the block is one flat level.
