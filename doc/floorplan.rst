@@ -246,11 +246,11 @@ first-stage pins, and an exception that names pins of a replaced flop is
 written back without them, which widens it to every path from its clock.
 
 ``flow/scan_stitch.tcl`` stitches the seven chains once global placement has
-spread the cells. Chain 6 takes every clk_smp flop (73). Chains 0 to 5 split
-the 5,276 clk_core flops evenly (879 or 880 each) along a serpentine through
-bands of 60 um, so that each chain stays in one part of the core. No chain
-ends on a synchronizer's first stage. The scan outputs, tied low in the RTL,
-are driven from the last flop of each chain through a port buffer.
+spread the cells. Chain 6 takes every clk_smp flop (74). Chains 0 to 5 split
+the 5,281 clk_core flops evenly (880 or 881 each, run 37) along a serpentine
+through bands of 60 um, so that each chain stays in one part of the core. No
+chain ends on a synchronizer's first stage. The scan outputs, tied low in the
+RTL, are driven from the last flop of each chain through a port buffer.
 
 Placement
 =========

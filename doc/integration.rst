@@ -163,11 +163,15 @@ sample reset alone  ring emptied, halted with STATUS.SMP_RESET, registers kept
 A core reset clears out_sym and out_dec. A slicer step under way when
 rst_smp_n falls may still change them without an out_valid pulse. The block
 leaves every reset, power-on included, halted. It then takes no header and no
-reference and drops every sample pair until software writes ARM. The block
-arms once the halt has reached the sample domain and its echo has come back,
-8 to 11 clk_core edges after the halt, so an ARM written sooner waits and
-then takes effect. The ring takes pairs from the fourth clk_smp edge after
-the block arms.
+reference and drops every sample pair until software writes ARM. After a
+reset, an ARM arms the block one edge after its acknowledge. An ARM
+acknowledged while rst_smp_n is low has no effect before the halt, and from
+the halt on it waits until the third clk_core edge after rst_smp_n rises.
+After a halt by a ring overflow, the block arms only once the halt has
+reached the sample domain and its echo has come back, 8 to 11 clk_core edges
+after the halt, so an ARM written sooner waits and then takes effect
+(Interface, Outcomes where requests meet). The ring takes pairs from the
+fourth clk_smp edge after the block arms.
 
 Register port
 =============
@@ -185,14 +189,14 @@ Scan
 ====
 
 The scan is full, in seven chains, and chain k runs from scan_in[k] to
-scan_out[k]. Chains 0 to 5 split the clk_core flops evenly (879 or 880 each),
-and chain 6 holds the 73 clk_smp flops. scan_en and scan_mode are 1 in shift
-and must be held at 0 in func. scan_en is the test enable of the six lane
-clock gates. In scan_mode every reset synchronizer that clears flops passes
-its reset port straight through, so the tester drives those resets from
-rst_core_n and rst_smp_n directly. The synchronizer that only holds
-hdr_ready, ref_ready and reg_ack low clears no flop and keeps its registered
-output.
+scan_out[k]. Chains 0 to 5 split the 5,281 clk_core flops evenly (880 or 881
+each, run 37), and chain 6 holds the 74 clk_smp flops. scan_en and scan_mode
+are 1 in shift and must be held at 0 in func. scan_en is the test enable of
+the six lane clock gates. In scan_mode every reset synchronizer that clears
+flops passes its reset port straight through, so the tester drives those
+resets from rst_core_n and rst_smp_n directly. Two synchronizers only hold port
+outputs low: ``u_port_reset`` (reg_ack) and ``u_ready_reset`` (hdr_ready and
+ref_ready). They clear no flop and keep their registered outputs.
 
 Supply
 ======

@@ -188,17 +188,25 @@ halt during an initialization      unless the halt is a core reset, every
                                    mark is kept, and a set whose write the
                                    halt cut is written whole after the re-arm
 ARM while armed                    no effect
-ARM while halted                   the block arms once the sample domain has
+ARM while halted by an overflow    the block arms once the sample domain has
                                    been seen disarmed, on the third clk_core
                                    edge after the third clk_smp edge after
                                    the halt (8 to 11 clk_core edges after
                                    it). An ARM acknowledged before that
                                    waits, with HALTED still 1
+ARM after a reset                  arms the block one edge after its
+                                   acknowledge, or as the row for rst_smp_n
+                                   gives. A reset clears the armed echo in
+                                   both domains, so nothing is waited for
 ARM and a new halt cause           an overflow or a falling reset in the
                                    ARM's cycle, or while it waits, drops the
                                    ARM, and the block stays halted
-ARM while rst_smp_n is low         waits, and takes effect once the reset has
-                                   ended and its release has reached the core
+ARM while rst_smp_n is low         an ARM acknowledged before the halt (the
+                                   third clk_core edge after the fall) has
+                                   no effect. From the halt on it waits, and
+                                   the block arms on the third clk_core edge
+                                   after rst_smp_n rises, or one edge after
+                                   the acknowledge if that is later
 ARM while rst_core_n is low        the register port is in reset and serves
                                    no request
 ring overflow                      pair dropped, block halted, OVERFLOW set

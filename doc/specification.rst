@@ -354,7 +354,9 @@ block leaves the halted state only once that echo is low, because a halt
 shorter than a clk_smp period could otherwise pass unseen by the write side,
 which would keep its overflow flag and the pairs that arrived during the halt.
 An ARM that comes sooner waits for the echo (Interface, Outcomes where requests
-meet). The write side clears its overflow flag while it sees the block
+meet). Either reset clears the echo and its synchronizers, so after a reset
+an ARM waits for no echo, only for the release of a sample-domain reset that
+is still low. The write side clears its overflow flag while it sees the block
 disarmed, so every later overflow halts the block again.
 
 Memories

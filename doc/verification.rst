@@ -406,9 +406,15 @@ overflow_arm          261 pairs overflow the armed ring, and an ARM is
                       must halt with OVERFLOW, which also shows that the pairs
                       sent during the halt were dropped
 first_cycle_arm       rst_smp_n held 2.5 to 8.5 periods with the block armed,
-                      and an ARM requested 1 to 3.5 ns after the rise. The
-                      block must arm (STATUS 0x0008, hdr_ready high) and take
-                      260 pairs from the fourth clk_smp edge after the
+                      and an ARM requested 1 to 3.5 ns after the rise (64
+                      trials), 0.4 to 4.4 periods after the fall (8), or
+                      acknowledged on the first or second edge after the fall
+                      (2). An ARM acknowledged before the halt must have no
+                      effect, and a second ARM must then arm the block. Any
+                      other must arm it on the third clk_core edge after the
+                      rise, or one edge after its acknowledge when that is
+                      later (STATUS 0x0008, hdr_ready high), and the ring must
+                      take 260 pairs from the fourth clk_smp edge after the
                       acknowledge, with the 261st overflowing. hdr_ready and
                       ref_ready must drop at once when the reset falls
 first_cycle_transfer  rst_smp_n held 2 to 3 periods, with a header offered to
@@ -432,9 +438,12 @@ and a ring not flushed while halted fails the capacity check of
 ``overflow_arm``.
 
 The figures measured by the bench are given in the interface (Samples, and
-Outcomes where requests meet). A waiting ARM took effect 8 to 11 clk_core
-edges after the halt at six lanes and 10 to 11 at nine. An ARM in the cycle of
-the rise of rst_smp_n arms the block one edge after its acknowledge.
+Outcomes where requests meet). After an overflow, a waiting ARM took effect
+8 to 11 clk_core edges after the halt at six lanes and 10 to 11 at nine. An
+ARM in the cycle of the rise of rst_smp_n armed the block one edge after its
+acknowledge, and the eight ARMs acknowledged while the reset was low or on the
+first edge after the rise armed it on the third edge after the rise, at both
+lane counts (``scripts/halt_crossings.sh`` on the RTL of release 1.4).
 
 Nine-lane derivative (kowari_dfe9)
 ==================================
@@ -890,6 +899,8 @@ Not checked
 - Timing of the gate netlist: the bench drives and samples half a cycle apart
   and is meant for zero-delay simulation.
 - Register handshakes with reg_req timing unrelated to clk_core.
+- The edge on which an ARM arms the block after a core reset. The runs wait
+  40 cycles after each ARM before they go on.
 - Nine lanes: the tap 7 reruns and the scratch RTL edits move the write-back
   of the last tap in every lane together, as a stage in the common schedule
   would. A fault in one lane alone was not modelled.

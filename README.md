@@ -158,12 +158,13 @@ needs no metal-only change. Their figures are in runs/33 to runs/36.
   the target takes about eight and a half hours, most of it revision A's
   detailed route and ECO.
 - Known weaknesses, none of them a miss:
-  - the halt crossings: a waiting ARM takes effect 8 to 11 clk_core edges
-    after the halt, so STATUS still shows HALTED for that long after the
-    ARM's acknowledge; HALTED is set one edge before OVERFLOW, so a STATUS
-    read acknowledged on that edge returns 0x0001; in the two edges between
-    the fall of rst_smp_n and the halt the sequencer can count a header or a
-    reference that the port refused, which the halt then discards;
+  - the halt crossings: after an overflow, a waiting ARM takes effect 8 to
+    11 clk_core edges after the halt, so STATUS still shows HALTED for that
+    long after the ARM's acknowledge; HALTED is set one edge before OVERFLOW,
+    so a STATUS read acknowledged on that edge returns 0x0001; in the two
+    edges between the fall of rst_smp_n and the halt the sequencer can count
+    a header or a reference that the port refused, which the halt then
+    discards;
   - mutant 6 at six lanes (7 at nine), the output reset released one edge
     early, survives: since the sequencer halts on the third edge it changes
     the outputs only for a reset pulse shorter than the two-period minimum;
