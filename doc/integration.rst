@@ -164,9 +164,9 @@ A core reset clears out_sym and out_dec. A slicer step under way when
 rst_smp_n falls may still change them without an out_valid pulse. The block
 leaves every reset, power-on included, halted. It then takes no header and no
 reference and drops every sample pair until software writes ARM. After a
-reset, an ARM arms the block one edge after its acknowledge. An ARM
-acknowledged while rst_smp_n is low has no effect before the halt, and from
-the halt on it waits until the third clk_core edge after rst_smp_n rises.
+reset, an ARM arms the block one edge after its acknowledge. After a sample
+reset it arms the block no sooner than the third clk_core edge after
+rst_smp_n rises, and an ARM acknowledged before the halt has no effect.
 After a halt by a ring overflow, the block arms only once the halt has
 reached the sample domain and its echo has come back, 8 to 11 clk_core edges
 after the halt, so an ARM written sooner waits and then takes effect

@@ -197,7 +197,7 @@ ARM while halted by an overflow    the block arms once the sample domain has
 ARM after a reset                  arms the block one edge after its
                                    acknowledge, or as the row for rst_smp_n
                                    gives. A reset clears the armed echo in
-                                   both domains, so nothing is waited for
+                                   both domains, so no echo is waited for
 ARM and a new halt cause           an overflow or a falling reset in the
                                    ARM's cycle, or while it waits, drops the
                                    ARM, and the block stays halted

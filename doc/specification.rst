@@ -355,8 +355,8 @@ shorter than a clk_smp period could otherwise pass unseen by the write side,
 which would keep its overflow flag and the pairs that arrived during the halt.
 An ARM that comes sooner waits for the echo (Interface, Outcomes where requests
 meet). Either reset clears the echo and its synchronizers, so after a reset
-an ARM waits for no echo, only for the release of a sample-domain reset that
-is still low. The write side clears its overflow flag while it sees the block
+an ARM waits for no echo, only for the release of a sample-domain reset to
+reach the core. The write side clears its overflow flag while it sees the block
 disarmed, so every later overflow halts the block again.
 
 Memories
